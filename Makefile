@@ -425,20 +425,26 @@ power-checks:
 
 # Every level from a clean checkout to GDS, the sign-off command's whole run at each level, slice first, and
 # the project's own checks on the final databases. It runs outside CI; every step runs, and the target fails
-# at the end if any did.
+# at the end if any did. Steps that share no files run side by side, each lane with its own log: the slice's
+# sign-off run beside the top's flow, then the top's sign-off run beside the own checks and the power checks.
+# The sign-off runs record their figures in runs/signoff.csv.
+SIGNOFF_JOBS := 6
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
 signoff:
-	@failed=""; \
-	run() { echo "== $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
-	run $(MAKE) slice-final slice-views; \
-	run signoff run signoff/raster_slice.toml; \
-	run $(MAKE) top-final top-routed-picture; \
-	run signoff run signoff/scarab_rast.toml; \
-	run $(MAKE) scan-shift; \
-	run $(MAKE) equiv; \
-	run $(MAKE) four-state four-state-netlist; \
-	run $(MAKE) timing-checks; \
-	run $(MAKE) power-checks; \
-	if [ -n "$$failed" ]; then echo -e "failed:$$failed"; exit 1; fi
+	@logs=$(SIGNOFF_LOGS); rm -rf $$logs; mkdir -p $$logs; \
+	step() { log=$$logs/$$1.log; shift; echo "== $$*" | tee -a $$log; \
+	  if "$$@" >> $$log 2>&1; then echo "passed: $$*" | tee -a $$log; else echo "failed: $$*" | tee -a $$log; fi; }; \
+	step 1_slice_flow $(MAKE) slice-final slice-views; \
+	( step 2_slice_signoff signoff run -j $(SIGNOFF_JOBS) --record signoff/raster_slice.toml ) & slice_signoff=$$!; \
+	step 2_top_flow $(MAKE) top-final top-routed-picture; \
+	( step 3_checks $(MAKE) scan-shift; step 3_checks $(MAKE) equiv; step 3_checks $(MAKE) four-state four-state-netlist; \
+	  step 3_checks $(MAKE) timing-checks ) & checks=$$!; \
+	( step 3_power $(MAKE) power-checks ) & power=$$!; \
+	wait $$slice_signoff; \
+	step 3_top_signoff signoff run -j $(SIGNOFF_JOBS) --record signoff/scarab_rast.toml; \
+	wait $$checks $$power; \
+	if grep -h '^failed: ' $$logs/*.log; then echo "logs in $$logs"; exit 1; fi; \
+	echo "every step passed; logs in $$logs"
 
 # what CI runs at every landing: the locked limits, the bench, the own checks' tests, the flow at full size
 # through detailed routing at both levels, the early sign-off of each level on its placed DEF (or its netlist
