@@ -28,7 +28,7 @@ gds = "build/raster_slice/final.gds"
 lib = { slow = "build/raster_slice/raster_slice_slow.lib", typical = "build/raster_slice/raster_slice_typ.lib", fast = "build/raster_slice/raster_slice_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, "sg13g2_sdfrbpq_1/SCE" = 0, "sg13g2_sdfrbpq_2/SCE" = 0, "sg13g2_sdfrbp_1/SCE" = 0, "sg13g2_sdfrbp_2/SCE" = 0 }
+hold = { scan_en = 0, "sg13g2_sdfrbp*/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the scan flops in after the floorplan and stitches the chains by placement. Their enable pins hang on the five scan-enable copies in u_clock_control, registers that take scan_en and so stay 0 in functional mode; the project's equivalence job proves that cone against all-zero enables. With scan_en and the enable pins low the design is the RTL's"
