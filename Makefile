@@ -489,3 +489,11 @@ ci:
 
 clean:
 	rm -rf $(SLICE) $(TOP)
+
+# antenna check with a diode counted only from the metal that joins it, on the routed top
+.PHONY: antenna-strict antenna-strict-test
+antenna-strict:
+	$(PYTHON) scripts/antenna_strict.py --gds $(TOP)/final.gds --top scarab_rast --out $(BUILD)/antenna_strict \
+	  --pdk-root $(PDK_ROOT) --threads $(THREADS)
+antenna-strict-test:
+	$(PYTHON) scripts/test_antenna_strict.py --pdk-root $(PDK_ROOT) --cell-gds $(CELL_GDS) --out $(BUILD)/antenna_strict_test
