@@ -76,8 +76,9 @@ say so.
        group's slot, and each group uses its own copy.
      - sequencer proof, which covers the four-cycle path into the first copy,
        shift-mode setup and hold at both corners in the sign-off runs of the
-       slice (S9) and the routed top (T6), scan shift simulation of the slice
-       and of the routed top through all 16 chains (T6 netlist)
+       slice (S9, T10) and the routed top (T6, T10), scan shift simulation of
+       the slice and of the routed top through all 16 chains (T6 and T10
+       netlists)
    * - R4
      - The register-port clock mux followed ``scan_en``, so each load and
        unload gave the register-port flops an extra or a lost edge and put
@@ -86,10 +87,10 @@ say so.
      - The select is test_mode, which is static in a test session. In
        capture the register-port inputs are held and its outputs are not
        strobed.
-     - scan shift simulation of the slice and of the routed top (T6
-       netlist), which checks that loads and unloads of chains 0 to 3 stay
+     - scan shift simulation of the slice and of the routed top (T6 and T10
+       netlists), which checks that loads and unloads of chains 0 to 3 stay
        in step across captures of 1, 2, 3 and 1 edges, and capture-mode
-       timing in the top's sign-off run (T6). No run takes the register-port
+       timing in the top's sign-off runs (T6, T10). No run takes the register-port
        clock from the port to show the old fault.
    * - R5
      - ``rst_n`` asserted with fills outstanding lets the owed data arrive
@@ -108,10 +109,10 @@ say so.
      - The advance is about 1.0 ns at the slow corner, and skew and stagger are
        measured at registers.
      - hold into the SRAMs with the 1.0 ns clock advance at both corners in the
-       slice's sign-off runs (S8, S9), and the hold-buffer share of the own
-       timing checks (0.56% of the slice's cell area at S8). The top's four
-       SRAMs are sinks of its register tree and met hold at both corners in
-       T6
+       slice's sign-off runs (S8, S9, T10), and the hold-buffer share of the
+       own timing checks (0.40% of the slice's cell area and 0.56% of the
+       top's in T10). The top's four SRAMs are sinks of its register tree and
+       met hold at both corners in T6 and T10
    * - R7
      - No grid carried the north-south current across the slice row, and no
        IR run counted the drop in the slices' TopMetal1.
@@ -119,9 +120,9 @@ say so.
      - The top's TopMetal2 straps land on each slice's TopMetal1 at a fixed
        pitch, and the slice's run takes its sources at those points.
      - the slice's ir check with its sources at the landing points (0.065% in
-       S9) and the top's (T8), and the project's own shift-workload and
-       full-die IR checks for both workloads, run on the placed top of T4
-       (Specification, section IR results)
+       S9, passed again in T10) and the top's (T8, T10), and the project's own
+       shift-workload and full-die IR checks for both workloads on the routed
+       top of T10 (Specification, section IR results)
    * - R8
      - A lane held while the others moved on can meet a pixel of the same
        bank or the same address when it is released.
@@ -146,13 +147,13 @@ say so.
        so slice0 always shifts first.
      - sequencer proof, which shows that the first copy loads only in the
        top's slot, and the scan shift simulation of the routed top with
-       captures of 1, 2, 3 and 1 edges (T6 netlist)
+       captures of 1, 2, 3 and 1 edges (T6 and T10 netlists)
    * - R11
      - The root clock net had ten loads against the kit's fanout limit of 8.
      - minor
      - The root buffer drives two buffers that share the loads.
      - electrical checks, with the clock root's fanout, in the top's
-       sign-off run (T6: fanout passed)
+       sign-off runs (T6, T10: fanout passed)
    * - R12
      - The groups can be staggered inside the block only from a clock faster
        than the 25 MHz shift rate.

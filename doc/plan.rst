@@ -1170,34 +1170,33 @@ together confirms that the two shares add up as planned.
    * - slice
      - peak
      - 0.065% of VDD (share 0.64%)
-     - sign-off run S9, sources at the landing points
+     - sign-off run S9, sources at the landing points; passed again in T10
    * - slice
      - shift
      - 0.069% VDD, 0.052% VSS (share 0.64%)
-     - own shift check, routed slice of S9
+     - own shift check, routed slice of T10 (as S9)
    * - top
      - peak
      - passed its share of 0.96%
-     - sign-off runs T8 and T9, fed over the top's five TopMetal2 pins
+     - sign-off runs T8, T9 and T10, fed over the top's five TopMetal2 pins
    * - top
      - shift
-     - 0.833% VDD, 0.858% VSS (share 0.96%)
-     - own shift check on the placed top of T4, an estimate
+     - 0.842% VDD, 0.858% VSS (share 0.96%)
+     - own shift check, routed top of T10
    * - full die
      - peak
-     - 0.557% VDD, 0.571% VSS (sum of shares 1.6%)
-     - own full-die check, both levels' grids in one database, top of T4
+     - 0.598% VDD, 0.610% VSS (sum of shares 1.6%)
+     - own full-die check, both levels' grids in one database, routed top of T10
    * - full die
      - shift
-     - 0.753% VDD, 0.716% VSS (sum of shares 1.6%)
-     - own full-die check, top of T4
+     - 0.761% VDD, 0.713% VSS (sum of shares 1.6%)
+     - own full-die check, routed top of T10
 
-The own checks ran on the top's placed database of run T4, with estimated
-wires and the netlist from before the RTL freeze; they were started again on
-the routed top of T8 but did not finish, since the top's gate-level activity
-run alone takes about 90 minutes. The top's own grid is the tightest, 0.86% of
-its 0.96% share in shift, at the band's west end about 935 um from the nearest
-north tap.
+The own checks ran on the routed databases of T10, with the extracted wires
+and the top's gate-level activity from the bench's workload (a 70-minute
+simulation). Earlier estimates on the placed top of T4 were within 0.05 points
+of these. The top's own grid is the tightest, 0.86% of its 0.96% share in
+shift, at the north edges of slice1 and slice2.
 
 
 Timing budgets

@@ -138,11 +138,20 @@ the top. The records give cause, fix and the report lines.
      - not recorded
      - 0
      - 102,256 cells, 82.0%
+   * - T10
+     - 48b1373, the top's sign-off repeated at 3f5fa8a
+     - make signoff from a clean checkout to the end: slice SIGNOFF PASS; top SIGNOFF FAIL on rtl and equiv (a hold name, fixed at 3f5fa8a), the repeated whole run unfinished at this commit; every own check passed
+     - +0.023 (sign-off)
+     - 0
+     - +0.070
+     - 42 gcell edges (all within full capacity)
+     - 0
+     - 102,256 cells, 82.0%
 
 The RTL is frozen from commit b1abe70 on. Runs S9 and T5 onwards are on
 the frozen RTL, except T5, which is on the RTL of 905e605.
 
 Records: slice_first_layout.rst (S1 to S7), slice_refit.rst (S8, and S9 in
 the runs table), top_first_synthesis.rst (T1, T2 and the geometry rework),
-top_placement.rst (T3, T4), top_routed.rst (T5, T6, T8). runs/signoff.csv
-holds the figures of the recorded slice sign-off run S9.
+top_placement.rst (T3, T4), top_routed.rst (T5, T6, T8, T9, T10). runs/signoff.csv
+holds the figures of the recorded sign-off runs, the slice's from S9 (T10 recorded the same) and the top's from T10.

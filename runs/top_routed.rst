@@ -221,3 +221,113 @@ capture budget of ``scan_out``) and mutants (24 of 30) are open as listed.
 DRC, equiv, rtl, levels, goals and record had not finished when the session's
 time ran out, and the run was stopped, so T9 has no verdict. The top's setup
 margin at the slow corner is 23 ps.
+
+Run T10 is ``make signoff`` from a clean checkout of 48b1373, whose steps now
+run in lanes: the slice's whole sign-off run beside the top's flow, then the
+top's whole sign-off run beside the own checks and the power checks. The flow
+and constraints are those of d679a9d, and both levels rebuilt to the same
+netlists and DEFs as T8's slice and T9's top (the files compare equal). The
+slice's whole run gave SIGNOFF PASS again and recorded the same 17 figures.
+
+The top's whole run stopped two checks, rtl and equiv, on the scan-enable
+hold: it named the enable pins of four scan flop masters, and the top has no
+``sg13g2_sdfrbp_1``. The hold now names the enable pins by one pattern
+(3f5fa8a). A run of the two checks alone on T10's layout then passed both, rtl
+with 381 of 33,213 compare points resting on 20,000 random cycles rather than
+a proof. The top's whole sign-off run was then repeated at 3f5fa8a on the same
+layout, with ``--record``.
+
+The first whole run gave SIGNOFF FAIL on those two checks alone. It passed
+lock, design, bench, placement, structure, grid, antenna, coverage,
+crossings, macros, parasitics, electrical, slack, corners, power, IR, LVS,
+clocks, exceptions, constrained, routing, gatesim, DRC (3 of 3, in 114
+minutes, the slices and SRAMs as black boxes), levels and goals, and left
+size, sdc (the capture budget of ``scan_out``) and mutants (24 of 30) open as
+listed. The whole run repeated at 3f5fa8a had passed each
+check it had finished when this was written, with DRC, mutants and rtl still
+running.
+
+.. list-table:: Run T10, the top's sign-off slack by mode and corner (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - func
+     - +0.023
+     - +0.173
+     - +2.389
+     - +0.070
+   * - shift
+     - +0.420
+     - +0.173
+     - +5.030
+     - +0.070
+   * - capture
+     - +0.023
+     - +0.173
+     - +2.390
+     - +0.070
+
+The own checks ran on T10's routed databases and passed: the scan shift
+simulation of the slice (3 chains) and of the top (16 chains, 458,349 bits and
+edges checked, with captures of 1, 2, 3 and 1 edges), the equivalence job at
+both levels, the four-state checks on the RTL and the synthesized netlist,
+and the timing checks with their planted-fault tests.
+
+.. list-table:: Run T10, own timing checks (flat across both levels at the top)
+   :header-rows: 1
+
+   * - Check
+     - Slice
+     - Top
+   * - Worst setup, slow, func / shift / capture (ns)
+     - +0.387 / +1.542 / +0.387
+     - +0.283 / +0.522 / +0.255
+   * - Worst hold, slow / fast (ns)
+     - +0.237 / +0.056
+     - +0.164 / +0.059
+   * - Skew within a shift group, slow / fast (ns)
+     - 0.094 / 0.062
+     - at most 0.162 / 0.108
+   * - Closest stagger between groups, slow / fast (ns)
+     -
+     - 7.846 / 7.885
+   * - Worst clock-tree slew, slow (ns)
+     - 0.153
+     - 0.286
+   * - Hold buffers, share of cell area
+     - 0.40%
+     - 0.56%
+
+The power checks ran on the routed top for the first time. The top's
+gate-level workload simulation took 70 minutes.
+
+.. list-table:: Run T10, own power checks
+   :header-rows: 1
+
+   * - Check
+     - Slice
+     - Top
+     - Full die
+   * - Idle power against full load (at most 15%)
+     - 0.0% of 32.7 mW
+     - 7.7% of 93.1 mW
+     -
+   * - Shift workload, worst drop VDD / VSS (share)
+     - 0.069% / 0.052% (0.64%)
+     - 0.842% / 0.858% (0.96%)
+     - 0.761% / 0.713% (1.6%)
+   * - Peak workload, worst drop VDD / VSS (share)
+     -
+     -
+     - 0.598% / 0.610% (1.6%)
+
+The stricter antenna check (``make antenna-strict``, which counts a
+protection diode only from the metal that joins it) ran on the top's GDS of T9,
+which holds the same layout: no item in any of
+the deck's 31 categories, from the same edit of the kit's deck run before the
+script held it. The script's own run on T10's GDS had not finished when this
+was written.
