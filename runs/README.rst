@@ -140,7 +140,7 @@ the top. The records give cause, fix and the report lines.
      - 102,256 cells, 82.0%
    * - T10
      - 48b1373, the top's sign-off repeated at 3f5fa8a
-     - make signoff from a clean checkout to the end: slice SIGNOFF PASS; top SIGNOFF FAIL on rtl and equiv (a hold name, fixed at 3f5fa8a), the repeated whole run unfinished at this commit; every own check passed
+     - make signoff from a clean checkout to the end: slice SIGNOFF PASS; top SIGNOFF FAIL on rtl and equiv (a hold name, fixed at 3f5fa8a), then SIGNOFF OPEN in the repeated whole run (size, sdc, mutants); every own check passed
      - +0.023 (sign-off)
      - 0
      - +0.070

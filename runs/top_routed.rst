@@ -243,9 +243,11 @@ crossings, macros, parasitics, electrical, slack, corners, power, IR, LVS,
 clocks, exceptions, constrained, routing, gatesim, DRC (3 of 3, in 114
 minutes, the slices and SRAMs as black boxes), levels and goals, and left
 size, sdc (the capture budget of ``scan_out``) and mutants (24 of 30) open as
-listed. The whole run repeated at 3f5fa8a had passed each
-check it had finished when this was written, with DRC, mutants and rtl still
-running.
+listed. The whole run repeated at 3f5fa8a gave SIGNOFF OPEN:
+27 checks passed, rtl and equiv among them, DRC again (in 130 minutes), and
+only size, sdc and mutants stayed open as listed. It recorded the top's 19
+figures in runs/signoff.csv. Its summary lines, and the slice's, are in
+runs/signoff_T10.txt.
 
 .. list-table:: Run T10, the top's sign-off slack by mode and corner (ns)
    :header-rows: 1
@@ -329,5 +331,5 @@ The stricter antenna check (``make antenna-strict``, which counts a
 protection diode only from the metal that joins it) ran on the top's GDS of T9,
 which holds the same layout: no item in any of
 the deck's 31 categories, from the same edit of the kit's deck run before the
-script held it. The script's own run on T10's GDS had not finished when this
-was written.
+script held it. The script's own run on T10's GDS, in 82 minutes at four
+threads, gave the same: PASS, 0 items in 31 categories.

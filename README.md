@@ -27,9 +27,10 @@ top's size, the mutant score and the capture-mode budget of `scan_out`), and
 failed rtl and equiv, which stopped on a scan-enable hold that named a flop
 master the top does not use. With the name fixed (3f5fa8a), rtl and equiv
 passed alone on the same layout. The top's whole run repeated at 3f5fa8a
-had passed each check it had finished when this was written, with DRC,
-mutants and rtl still running, so no whole run of the top has yet given a
-verdict with the fix.
+gave SIGNOFF OPEN: 27 checks passed, DRC (in 130 minutes) and LVS among them,
+and only the three pending items stay open. Only SIGNOFF PASS is signed off,
+so the top is not. The summary lines of both levels' runs are in
+[runs/signoff_T10.txt](runs/signoff_T10.txt).
 
 The RTL is frozen from commit b1abe70. Later RTL changes need a reason from a
 report, a review or a failing test, recorded in runs/.
@@ -58,7 +59,7 @@ command's own, and "own check" marks the project's scripts.
 | Sustained workload, cycles per cached 1,200-pixel span, at most 100 | 100 (T10 bench) | 100 (T10 bench) |
 | Static IR drop, shares 0.64% (slice) and 0.96% (top) | passed (T10 sign-off); shift workload 0.069% (own check, T10) | passed (T10 sign-off); shift workload 0.858% (own check, T10) |
 | Full-die IR with both grids, at most 1.6% | | peak 0.610%, shift 0.761% (own check, T10) |
-| Router DRC, DRC deck, antennas, LVS | clean (T10 sign-off) | clean (T10 sign-off); no item from the stricter antenna check (T9, same layout) |
+| Router DRC, DRC deck, antennas, LVS | clean (T10 sign-off) | clean (T10 sign-off); no item from the stricter antenna check (T10) |
 | Equivalence of the last netlist with the RTL | proved (T10 sign-off; own job) | proved (T10 sign-off; own job) |
 
 The sustained workload run also gives 2,324 cycles per 1,200-pixel span on
@@ -85,11 +86,12 @@ Closed:
   workload.
 - The bench's eleven runs at both levels, coverage of 100% of lines and
   branches, the shift sequencer's proof and the protocol models.
-- CI (`make ci`), which passed at 47b6c66 in 42 minutes.
+- CI (`make ci`), which passed at 2d1ff08 in 37 minutes from a clean checkout
+  with an empty HOME.
 
 Open:
 
-- The top's verdict: no whole run of the top with the fixed hold name had finished when this was written.
+- The top's verdict is SIGNOFF OPEN (T10), not PASS, on the three items below.
 - The top's size: 82,315 cells without buffers against the specification's
   52,000, after three rounds of rework of the geometry units
   (runs/top_first_synthesis.rst).
