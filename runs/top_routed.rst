@@ -240,11 +240,11 @@ layout, with ``--record``.
 The first whole run gave SIGNOFF FAIL on those two checks alone. It passed
 lock, design, bench, placement, structure, grid, antenna, coverage,
 crossings, macros, parasitics, electrical, slack, corners, power, IR, LVS,
-clocks, exceptions, constrained, routing, gatesim, DRC (3 of 3, in 114
-minutes, the slices and SRAMs as black boxes), levels and goals, and left
+clocks, exceptions, constrained, routing, gatesim, DRC (3 of 3, 114
+minutes into the run, the slices and SRAMs as black boxes), levels and goals, and left
 size, sdc (the capture budget of ``scan_out``) and mutants (24 of 30) open as
 listed. The whole run repeated at 3f5fa8a gave SIGNOFF OPEN:
-27 checks passed, rtl and equiv among them, DRC again (in 130 minutes), and
+27 checks passed, rtl and equiv among them, DRC again (130 minutes in), and
 only size, sdc and mutants stayed open as listed. It recorded the top's 19
 figures in runs/signoff.csv. Its summary lines, and the slice's, are in
 runs/signoff_T10.txt.

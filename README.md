@@ -27,7 +27,7 @@ top's size, the mutant score and the capture-mode budget of `scan_out`), and
 failed rtl and equiv, which stopped on a scan-enable hold that named a flop
 master the top does not use. With the name fixed (3f5fa8a), rtl and equiv
 passed alone on the same layout. The top's whole run repeated at 3f5fa8a
-gave SIGNOFF OPEN: 27 checks passed, DRC (in 130 minutes) and LVS among them,
+gave SIGNOFF OPEN: 27 checks passed, DRC (done 130 minutes into the run) and LVS among them,
 and only the three pending items stay open. Only SIGNOFF PASS is signed off,
 so the top is not. The summary lines of both levels' runs are in
 [runs/signoff_T10.txt](runs/signoff_T10.txt).
