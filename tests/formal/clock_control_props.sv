@@ -3,7 +3,8 @@ module clock_control_props (
   input logic core_rst_n,
   input logic test_mode,
   input logic [4:0] ring,
-  input logic [4:0] scan_enable
+  input logic [4:0] scan_enable,
+  input logic [4:0] gate_enable
 );
 
   logic any_scan;
@@ -48,6 +49,12 @@ module clock_control_props (
       !settled || (scan_enable[g] == $past(scan_enable[g])) || ($past(ring[g - 1]) && scan_enable[g] == $past(scan_enable[g - 1])));
   end
 
+  // one common capture: a group whose copy is low is clocked only on edges that clock all five
+  for (genvar g = 0; g < 5; g++) begin : g_capture
+    common_capture: assert property (@(posedge clk)
+      !settled || !test_mode || scan_enable[g] || !gate_enable[g] || (gate_enable == 5'b11111));
+  end
+
 endmodule
 
 bind clock_control clock_control_props u_props (
@@ -55,5 +62,6 @@ bind clock_control clock_control_props u_props (
   .core_rst_n  (core_rst_n),
   .test_mode   (test_mode),
   .ring        (ring),
-  .scan_enable (scan_enable)
+  .scan_enable (scan_enable),
+  .gate_enable (gate_enable)
 );

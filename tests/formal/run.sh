@@ -1,13 +1,24 @@
 #!/bin/bash
-# proof of the shift sequencer's slot rules, and the same proof on a copy whose first copy also loads at slot 3
+# proof of the shift sequencer's slot and capture rules, and the same proof on two planted copies:
+# one whose first copy also loads at slot 3, one whose root gates open as soon as their own copy
+# falls, so that a group captures while later groups still shift; that copy also loses the RTL's
+# one-group assertion, which would catch it first, so that the common capture rule is seen to fail
 set -u
 cd "$(dirname "$0")"
 out=../../build/formal
 mkdir -p $out
 
-sed 's/if (ring\[4\]) begin/if (ring[4] | ring[3]) begin/' ../../rtl/top/clock_control.sv >$out/clock_control_bad.sv
-if cmp -s ../../rtl/top/clock_control.sv $out/clock_control_bad.sv; then
-  echo "FAIL: the planted fault matched nothing in clock_control"
+plant() {
+  sed "$1" ../../rtl/top/clock_control.sv >"$2"
+  if cmp -s ../../rtl/top/clock_control.sv "$2"; then
+    echo "FAIL: the planted fault in $2 matched nothing in clock_control"
+    exit 1
+  fi
+}
+plant 's/if (ring\[4\]) begin/if (ring[4] | ring[3]) begin/' $out/clock_control_bad.sv
+plant 's/assign test_enable = (ring & scan_enable) | {5{all_low}};/assign test_enable = (ring \& scan_enable) | ~scan_enable;/; /one_group_in_shift: assert/d' $out/clock_control_early_capture.sv
+if grep -q "one_group_in_shift" $out/clock_control_early_capture.sv || grep -q "{5{all_low}};" $out/clock_control_early_capture.sv; then
+  echo "FAIL: the early capture copy did not take both edits"
   exit 1
 fi
 
@@ -15,14 +26,20 @@ sby -f -d $out/prove clock_control.sby prove >$out/prove.log 2>&1
 prove=$?
 sby -f -d $out/bad clock_control.sby bad >$out/bad.log 2>&1
 bad=$?
+sby -f -d $out/early_capture clock_control.sby early_capture >$out/early_capture.log 2>&1
+early=$?
 
-grep -h "summary\|DONE" $out/prove.log $out/bad.log | sed 's/^SBY [0-9:]* //'
+grep -h "summary\|DONE" $out/prove.log $out/bad.log $out/early_capture.log | sed 's/^SBY [0-9:]* //'
 if [ $prove -ne 0 ]; then
   echo "FAIL: sequencer proof did not pass (sby exit $prove)"
   exit 1
 fi
 if [ $bad -ne 2 ]; then
-  echo "FAIL: the planted fault was not caught (sby exit $bad)"
+  echo "FAIL: the planted slot fault was not caught (sby exit $bad)"
   exit 1
 fi
-echo "PASS: sequencer proof holds, planted fault caught"
+if [ $early -ne 2 ] || ! grep -q "common_capture" $out/early_capture.log; then
+  echo "FAIL: the planted early capture was not caught by the common capture rule (sby exit $early)"
+  exit 1
+fi
+echo "PASS: sequencer proof holds, both planted faults caught"
