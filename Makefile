@@ -45,7 +45,7 @@ FLOW_COMMON := flow/common.tcl flow/settings/common.tcl flow/stamp.py tools/tool
   $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 
 .PHONY: all ci signoff synth units floorplan place views pictures congestion clean FORCE formal model model-test \
-  raster_slice-equiv scarab_rast-equiv slice-equiv top-equiv equiv equiv-test slice-scan-shift top-scan-shift scan-shift four-state four-state-netlist \
+  raster_slice-equiv scarab_rast-equiv slice-equiv top-equiv equiv equiv-test slice-scan-shift top-scan-shift scan-shift four-state four-state-netlist pipeline-asserts pipeline-asserts-test \
   slice-units top-units slice-synth slice-floorplan slice-scan-swap slice-grid slice-global-place slice-stitch slice-place slice-clock-tree slice-global-route slice-route slice-final slice-views slice-picture slice-congestion slice-ir-sources \
   top-synth top-floorplan top-scan-swap top-grid top-global-place top-stitch top-place top-picture top-floorplan-picture top-congestion top-clock-tree top-global-route top-route top-final top-routed-picture
 
@@ -190,6 +190,13 @@ four-state:
 four-state-netlist: $(TOP)/synth.v $(SLICE)/synth.v
 	$(PYTHON) scripts/four_state.py --netlist $(TOP)/synth.v --netlist $(SLICE)/synth.v $(SIM_CELLS) --simulate "$(SIM_RUN)" --out $(TOP)/four_state_netlist
 	$(PYTHON) scripts/test_four_state.py --netlist $(TOP)/synth.v --netlist $(SLICE)/synth.v $(SIM_CELLS) --simulate "$(SIM_RUN)" --out $(TOP)/four_state_netlist_test
+
+# no line move starts beside a pixel group leaving L1, asserted in the bench's runs that flush in traffic
+PIPELINE_RUNS := --run "+test=ordering +seed=2" --run "+test=stress +seed=8"
+pipeline-asserts:
+	$(PYTHON) scripts/pipeline_assertions.py $(SIM_CELLS) --simulate "$(SIM_RUN)" $(PIPELINE_RUNS) --out $(SLICE)/pipeline_asserts
+pipeline-asserts-test:
+	$(PYTHON) tests/assert/test_pipeline_assertions.py $(SIM_CELLS) --simulate "$(SIM_RUN)" $(PIPELINE_RUNS) --out $(SLICE)/pipeline_asserts_test
 
 # the shift sequencer's proof, which the shift-mode multicycle on scan_en rests on
 formal:
