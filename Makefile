@@ -445,7 +445,7 @@ signoff:
 	( step 2_slice_signoff signoff run -j $(SIGNOFF_JOBS) --record signoff/raster_slice.toml ) & slice_signoff=$$!; \
 	step 2_top_flow $(MAKE) top-final top-routed-picture; \
 	( step 3_checks $(MAKE) scan-shift; step 3_checks $(MAKE) equiv; step 3_checks $(MAKE) four-state four-state-netlist; \
-	  step 3_checks $(MAKE) timing-checks ) & checks=$$!; \
+	  step 3_checks $(MAKE) timing-checks; step 3_checks $(MAKE) formal pipeline-asserts ) & checks=$$!; \
 	( step 3_power $(MAKE) power-checks ) & power=$$!; \
 	wait $$slice_signoff; \
 	step 3_top_signoff signoff run -j $(SIGNOFF_JOBS) --record signoff/scarab_rast.toml; \
@@ -484,6 +484,8 @@ ci:
 	run $(MAKE) model-test; \
 	run $(MAKE) formal; \
 	run $(MAKE) four-state; \
+	run $(MAKE) pipeline-asserts; \
+	run $(MAKE) pipeline-asserts-test; \
 	run bash scripts/test_check_floorplan.sh; \
 	run bash scripts/test_check_route.sh; \
 	run $(MAKE) timing-checks-test; \
