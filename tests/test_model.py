@@ -144,6 +144,109 @@ def test_bounds_hold_every_coverage_within_the_error():
     assert model.expected(0)[1] == rast_model.CHANNEL_TOLERANCE
 
 
+# coverage of an arc from the Euclidean distance to each circle, written apart from the model
+def exact_arc_coverage(cx, cy, outer, inner, start, end, full_ring, y):
+    px = np.arange(rast_model.SCREEN) + 0.5
+    py = y + 0.5
+    radius = np.hypot(px - cx, py - cy)
+    distances = [outer - radius]
+    rims = [(outer, outer - radius)]
+    if inner > 0:
+        distances.append(radius - inner)
+        rims.append((inner, radius - inner))
+    if not full_ring:
+        distances.append((start[0] * (py - cy) - start[1] * (px - cx)) / np.hypot(*start))
+        distances.append((end[1] * (px - cx) - end[0] * (py - cy)) / np.hypot(*end))
+    coverage = np.full(rast_model.SCREEN, 255)
+    for d in distances:
+        coverage = np.minimum(coverage, np.clip(128 + np.floor(256 * d + 0.5), 0, 255))
+
+    # The quadratic rim form (r^2 - s^2) / (2 r) is d - d^2 / (2 r) for the outer rim and
+    # d + d^2 / (2 r) for the inner one, where d is the distance to the circle. Both forms give
+    # the same clamped coverage once |d| >= 1, so a pixel may differ by the gap 256 d^2 / (2 r)
+    # of a rim within one pixel, rounded up, and 1 LSB of rounding.
+    gap = np.zeros(rast_model.SCREEN)
+    for r, d in rims:
+        gap = np.maximum(gap, np.where(np.abs(d) < 1, 256 * d * d / (2 * r), 0))
+    partial = np.zeros(rast_model.SCREEN, dtype=bool)
+    for r, d in rims:
+        partial |= np.abs(d) < 0.5
+    return coverage.astype(np.int64), 1 + np.ceil(gap).astype(np.int64), partial
+
+
+def model_coverage(beats, y):
+    return np.clip(rast_model.Primitive(beats).raw_coverage(y), 0, 255)
+
+
+# measured along the row from the rim's crossing, as a plan without the quadratic form would
+def row_coverage(beats, y):
+    prim = rast_model.Primitive(beats)
+    px = np.arange(rast_model.SCREEN) + 0.5
+    py = y + 0.5
+    coverage = np.full(rast_model.SCREEN, 255)
+    for a, b, c in prim.linear:
+        coverage = np.minimum(coverage, np.clip(128 + np.floor(256 * (a * px + b * py + c) + 0.5), 0, 255))
+    for cx, cy, r, sign in prim.rims:
+        half = np.sqrt(max(r * r - (py - cy) ** 2, 0.0))
+        d = (half - np.abs(px - cx)) if abs(py - cy) < r else np.full(rast_model.SCREEN, -8.0 * sign)
+        coverage = np.minimum(coverage, np.clip(128 + np.floor(256 * sign * d + 0.5), 0, 255))
+    return coverage
+
+
+def rim_sweep():
+    arcs = []
+    for n, outer in enumerate([2.0, 2.5, 3.0625, 4.0, 5.5, 7.25, 10.0, 16.0, 25.5, 40.0, 64.0, 99.75, 100.0, 150.75, 200.0, 256.0, 333.3125, 400.0]):
+        cx = 1024.0 + (n % 16) / 16
+        cy = 1024.0 + (7 * n % 16) / 16
+        inner = max(1.0, round(outer * 12) / 16)
+        arcs.append((cx, cy, outer, 0.0, (0, 0), (0, 0), 1))
+        arcs.append((cx, cy, outer, inner, (0, 0), (0, 0), 1))
+        arcs.append((cx, cy, outer, inner, (3, -7), (-5, 2), 0))
+        arcs.append((cx, cy, outer, max(0.0, outer - 1.5), (0, -1), (0, 1), 0))
+    for cx, cy, outer, inner, start, end, full_ring in arcs:
+        first = int(np.floor(cy - outer))
+        last = int(np.floor(cy + outer))
+        rows = set(range(first, first + 3)) | set(range(last - 2, last + 1)) | set(np.linspace(first, last, 41).astype(int).tolist())
+        beats = arc(cx, cy, outer, inner, start, end, 255, (0, 0, 0), full_ring)
+        for y in sorted(rows):
+            yield (cx, cy, outer, inner, start, end, full_ring), beats, y
+
+
+def rim_misses(coverage_of):
+    misses = []
+    partial_pixels = 0
+    for shape, beats, y in rim_sweep():
+        exact, tolerance, partial = exact_arc_coverage(*shape, y)
+        got = coverage_of(beats, y)
+        partial_pixels += int(np.count_nonzero(partial & (exact > 0) & (exact < 255)))
+        for x in np.nonzero(np.abs(got - exact) > tolerance)[0]:
+            misses.append((shape, y, int(x), int(got[x]), int(exact[x]), int(tolerance[x])))
+    return misses, partial_pixels
+
+
+def test_rim_coverage_at_a_shallow_crossing():
+    # 99.5 above the centre of a circle of radius 100 the rim crosses the row 9.99 from the centre
+    beats = arc(600.5, 300.0, 100.0, 0.0, (0, 0), (0, 0), 255, (0, 0, 0), full_ring=1)
+    coverage = model_coverage(beats, 200)
+    assert [int(coverage[x]) for x in (588, 592, 608, 612)] == [71, 174, 174, 71]
+    coverage = model_coverage(beats, 399)
+    assert [int(coverage[x]) for x in (588, 592, 608, 612)] == [71, 174, 174, 71]
+    along_row = row_coverage(beats, 200)
+    assert [int(along_row[x]) for x in (588, 592, 608, 612)] == [0, 255, 255, 0]
+
+
+def test_rim_coverage_follows_the_distance_to_the_circle():
+    misses, partial_pixels = rim_misses(model_coverage)
+    assert not misses, f"{len(misses)} pixels off the distance to the circle, first {misses[0]}"
+    assert partial_pixels > 5000, partial_pixels
+
+
+def test_rim_check_fails_coverage_along_the_row():
+    misses, _ = rim_misses(row_coverage)
+    assert len(misses) > 100, len(misses)
+    assert any(shape[3] > 0 and abs(y + 0.5 - shape[1]) < shape[3] and got == 255 for shape, y, x, got, exact, tolerance in misses)
+
+
 def main():
     tests = [value for name, value in globals().items() if name.startswith("test_")]
     failed = 0
