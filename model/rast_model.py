@@ -239,6 +239,7 @@ class RasterModel:
         self.pages = {}
         self.slack = 0
         self.written_lines = set()
+        self.stored_words = set()
         self.reset()
 
     def reset(self):
@@ -258,6 +259,19 @@ class RasterModel:
     def flush(self):
         self.sure_cache.invalidate()
         self.possible_cache.invalidate()
+
+    # a word written into display memory by another agent while no line is cached
+    def store(self, addr, word):
+        addr &= ADDR_MASK
+        page = self.page(addr >> 10)
+        offset = addr & (ROW_WORDS - 1)
+        for half in range(2):
+            pixel = [(word >> (32 * half + 8 * c)) & 0xFF for c in range(4)]
+            page.value[offset, half] = pixel
+            for low, high in page.bounds.values():
+                low[offset, half] = pixel
+                high[offset, half] = pixel
+        self.stored_words.add(addr)
 
     def write_register(self, addr, data):
         if addr == 0x00:
@@ -338,7 +352,7 @@ class RasterModel:
 
     # every word of a line that may hold a written pixel, since only those may be written back
     def touched_words(self):
-        result = set(self.written_lines)
+        result = set(self.written_lines) | self.stored_words
         for number in sorted(self.pages):
             page = self.pages[number]
             low, high = page.bounds[EXACT_MARGIN]

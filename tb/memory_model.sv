@@ -118,6 +118,15 @@ module memory_model import bench_pkg::*; (
     frozen_count.push_back(count);
   endfunction
 
+  // another agent's write, made while the block owes no read
+  function automatic void store(logic [23:0] addr, logic [63:0] value);
+    if (return_data.size() > 0 || sampled_rd_req || sampled_wr) begin
+      $display("ERROR memory: word %06h stored while the block has a transfer under way", addr);
+      errors++;
+    end
+    words[addr] = value;
+  endfunction
+
   function automatic void watch(logic [23:0] line_addr);
     watch_armed = 1;
     watch_hit = 0;

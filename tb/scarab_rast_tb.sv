@@ -1017,6 +1017,7 @@ module scarab_rast_tb import bench_pkg::*; ();
     logic [31:0] addr;
     logic [31:0] value;
     logic [31:0] mask;
+    logic [63:0] stored;
     longint numbers [6];
     int count;
     while (read_line(text)) begin
@@ -1096,6 +1097,13 @@ module scarab_rast_tb import bench_pkg::*; ();
         "V": begin
           void'($sscanf(text, "%s %s %d", op, label, count));
           verify_block(label, count);
+        end
+        "=": begin
+          if ($sscanf(text, "%s %h %h", op, addr, stored) != 3) begin
+            report($sformatf("unparsed line: %s", text));
+          end else begin
+            u_memory.store(addr[23:0], stored);
+          end
         end
         "X": begin
           void'($sscanf(text, "%s %h %d", op, addr, count));

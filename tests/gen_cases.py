@@ -7,7 +7,8 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from rast_model import ADDR_MASK, ROW_WORDS, RasterModel  # noqa: E402
+import numpy as np  # noqa: E402
+from rast_model import ADDR_MASK, ROW_WORDS, Primitive, RasterModel, blend_alpha, blend_pixel  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 
@@ -142,11 +143,23 @@ class Case:
 
     # after a flush every word drawn so far is in memory, so the words changed since the last
     # check are compared there and then
-    def drain(self, check=True):
+    def drain(self, check=True, label="flushed"):
         self.model.flush()
         self.emit("D")
         if check:
-            self.verify_changed("flushed")
+            self.verify_changed(label)
+
+    # another agent writes display memory; only done right after a flush, when no line is cached
+    def store(self, addr, word):
+        assert not self.model.possible_cache.tags, f"{self.name}: word {addr:06x} stored while lines may be cached"
+        self.model.store(addr, word)
+        self.emit(f"= {addr:06x} {word:016x}")
+
+    def pixel(self, x, y):
+        addr = (self.model.frame_base + ROW_WORDS * y + (x >> 1)) & ADDR_MASK
+        word, tolerance_even, tolerance_odd = self.model.expected(addr)
+        half = x & 1
+        return [(word >> (32 * half + 8 * c)) & 0xFF for c in range(4)], (tolerance_even, tolerance_odd)[half]
 
     def verify_changed(self, label):
         changed = {entry[0] for entry in self.model.expected_words() if self.checked.get(entry[0]) != entry}
@@ -211,6 +224,18 @@ class Case:
 
 def colour(rng):
     return (rng.randrange(256), rng.randrange(256), rng.randrange(256))
+
+
+# one primitive's blend of pixel (x, y) over a given old value
+def blend_over(old, beats, x, y):
+    prim = Primitive(beats)
+    cov = int(np.clip(prim.raw_coverage(y)[x], 0, 255))
+    weight = blend_alpha(np.array([cov]), prim.opacity)
+    return blend_pixel(np.array([old]), prim.colour, weight)[0].tolist()
+
+
+def apart(value, other, tolerance):
+    return max(abs(a - b) for a, b in zip(value, other)) > tolerance
 
 
 # sustained workload: bands of two rows down the screen, each drawn first on cold lines and
@@ -332,7 +357,29 @@ def shapes():
     case.draw(triangle([(500.0, -30.0), (560.0, 20.0), (480.0, 25.0)], 255, colour(rng)), OFF_SCREEN_SLACK)
     case.draw(arc(2040.0, 1200.0, 20.0, 5.0, (0, 0), (0, 0), 255, colour(rng), full_ring=1))
     case.draw(arc(10.0, 2040.0, 20.0, 0.0, (0, 0), (0, 0), 255, colour(rng), full_ring=1))
+    rims_by_distance(case)
     case.finish()
+
+
+# A rim is anti-aliased by the distance to its circle. 99.5 rows from the centre of a ring of
+# radius 100 the outer rim crosses the row 9.99 from the centre, so the pixels centred 8 and 12
+# from it are partly covered, where a distance along the row would paint the first fully and leave
+# the second. The rows 89.5 from the centre cross the hole of radius 90 likewise. White over black
+# turns each named pixel's coverage into its colour
+def rims_by_distance(case):
+    cx = 1650.5
+    cy = 300.0
+    case.draw(rect(1630.0, 198.0, 1671.0, 213.0, 255, (0, 0, 0)))
+    case.draw(rect(1630.0, 387.0, 1671.0, 402.0, 255, (0, 0, 0)))
+    case.draw(arc(cx, cy, 100.0, 90.0, (0, 0), (0, 0), 255, (255, 255, 255), full_ring=1))
+    for y, circle, inside in ((200, 100.0, -1), (399, 100.0, -1), (210, 90.0, 1), (389, 90.0, 1)):
+        for x in (1638, 1642, 1658, 1662):
+            distance = inside * (math.hypot(x + 0.5 - cx, y + 0.5 - cy) - circle)
+            cov = min(255, max(0, 128 + math.floor(256 * distance + 0.5)))
+            shade = (255 * (cov + (cov >> 7)) + 128) >> 8
+            value, tolerance = case.pixel(x, y)
+            assert all(tolerance < channel < 255 - tolerance for channel in value[:3]), f"rim pixel ({x}, {y}) is {value}, not partly covered"
+            assert all(abs(channel - shade) <= 2 for channel in value[:3]), f"rim pixel ({x}, {y}) is {value}, {shade} by the distance to the circle"
 
 
 # same pixel back to back, rows that share a line index, flushes in traffic and with
@@ -423,10 +470,135 @@ def ordering():
     case.drain()
     case.counters()
     case.write(0x04, 0x000000)
+    frame_base_changes(case)
+    flush_against_drawing(case)
     final = {entry[0]: entry for entry in case.model.expected_words()}
     for entry in snapshot:
         assert final[entry[0]] == entry, "a later primitive touches a word of the flush snapshot"
     case.finish()
+
+
+# A write of FRAME_BASE starts a flush and the new base applies once it ends (Interface
+# Specification, section Registers), and a flush leaves every line invalid, so no clean line of an
+# old base can hit in a new one (Specification, section Flush). Each check below is held against
+# the word that a stale line would give
+def frame_base_changes(case):
+    rng = random.Random(37)
+    base_a = 0x240000
+    base_b = 0x2C1235
+    base_c = 0x330A00
+
+    # pixel (0, 0) last in frame A, then a flush, then half opacity over frame B's own word
+    case.write(0x04, base_a)
+    case.draw(rect(2.0625, 0.0625, 60.9375, 3.9375, 200, colour(rng)))
+    case.draw(line(100.25, 1.5, 300.75, 2.5, 1.0, 230, colour(rng)))
+    case.draw(rect(992.0625, 1.0625, 1023.9375, 3.9375, 255, colour(rng)))
+    case.draw(rect(0.0, 0.0, 1.0, 1.0, 255, colour(rng)))
+    case.drain(label="frame_a")
+    frame_a_pixel, _ = case.pixel(0, 0)
+
+    case.write(0x04, base_b)
+    beats = rect(0.0, 0.0, 1.0, 1.0, 128, colour(rng))
+    case.draw(beats)
+    case.drain(label="frame_b_over_own_memory")
+    value, tolerance = case.pixel(0, 0)
+    assert apart(value, blend_over(frame_a_pixel, beats, 0, 0), tolerance), "frame B's pixel (0, 0) would not show a stale line"
+
+    # a base write with dirty lines and no flush command before it
+    case.draw(rect(0.0625, 8.0625, 199.9375, 11.9375, 220, colour(rng)))
+    case.draw(line(10.5, 9.0, 180.25, 10.75, 0.75, 255, colour(rng)))
+    frame_b_pixel, _ = case.pixel(60, 10)
+    case.accepted()
+    case.write(0x04, base_c)
+    beats = rect(40.0625, 9.0625, 120.9375, 10.9375, 128, colour(rng))
+    case.draw(beats)
+    case.drain(label="dirty_lines_to_old_base")
+    value, tolerance = case.pixel(60, 10)
+    assert apart(value, blend_over(frame_b_pixel, beats, 60, 10), tolerance), "frame C's pixel (60, 10) would not show frame B's line"
+
+    # back to frame A after another agent has rewritten the words of pixels 992 to 1023 on row 2
+    case.write(0x04, base_a)
+    case.idle()
+    old = [case.pixel(x, 2)[0] for x in range(992, 1024)]
+    for offset in range(16):
+        case.store(base_a + 2 * ROW_WORDS + 496 + offset, rng.getrandbits(64))
+    beats = rect(992.0625, 1.0625, 1023.9375, 3.9375, 128, colour(rng))
+    case.draw(beats)
+    case.drain(label="frame_a_over_new_memory")
+    for x in range(992, 1024):
+        value, tolerance = case.pixel(x, 2)
+        assert apart(value, blend_over(old[x - 992], beats, x, 2), tolerance), f"pixel ({x}, 2) would not show a stale line"
+    case.write(0x04, 0x000000)
+
+
+# A later primitive must not lose its pixels to a flush's line moves. P1 makes line 0 of every
+# slice dirty and P2 blends into the same lines, covered by a flush whose command is swept across
+# P2's way through the slices, or held behind a flush that slow writes stretch, with P3 on the row
+# two below, which has the same cache index, evicting P2's lines afterwards and a last blend on
+# P2's row filling them again
+def flush_against_drawing(case):
+    rng = random.Random(39)
+
+    def blends_matter(before, x, y, label):
+        value, tolerance = case.pixel(x, y)
+        assert apart(value, before, tolerance), f"{label}: pixel ({x}, {y}) would not show a lost blend"
+
+    # flush_req rises once the distributor is idle, with P2's last group about to leave L1 for
+    # the gaps below about 100 cycles, and later in P2's way through the slices one cycle a step
+    # for the longer gaps
+    for n, gap in enumerate(list(range(0, 100, 30)) + list(range(100, 136))):
+        y = 1200 + 2 * n
+        case.draw(rect(0.0625, y + 0.0625, 31.9375, y + 0.9375, 255, colour(rng)))
+        case.idle()
+        before = [case.pixel(x, y)[0] for x in (4, 27)]
+        case.draw(rect(4.0625, y + 0.0625, 27.9375, y + 0.9375, 160, colour(rng)))
+        case.accepted()
+        case.wait(gap)
+        case.write(0x00, 3)
+        case.poll(0x2, 0x0)
+        case.verify_changed(f"flush_{gap}_cycles_after_draw")
+        for x, value in zip((4, 27), before):
+            blends_matter(value, x, y, "covered")
+
+    # flush_req high while P2's groups wait in the slices behind a slow fill of line 1, and the
+    # last group, one pair of pixels of line 2 in each slice, misses in L1 behind them
+    for n, latency in enumerate((200, 400)):
+        y = 1300 + 2 * n
+        case.draw(rect(0.0625, y + 0.0625, 31.9375, y + 0.9375, 255, colour(rng)))
+        case.idle()
+        case.memory(85, 10, 85, latency, latency)
+        before = [case.pixel(x, y)[0] for x in (4, 27)]
+        case.draw(rect(32.0625, y + 0.0625, 63.9375, y + 0.9375, 200, colour(rng)))
+        case.draw(rect(4.0625, y + 0.0625, 27.9375, y + 0.9375, 160, colour(rng)))
+        case.draw(rect(64.0625, y + 0.0625, 71.9375, y + 0.9375, 200, colour(rng)))
+        case.accepted()
+        case.write(0x00, 3)
+        case.poll(0x2, 0x0)
+        case.verify_changed(f"flush_behind_fill_of_{latency}_cycles")
+        for x, value in zip((4, 27), before):
+            blends_matter(value, x, y, "behind a fill")
+
+    case.memory(85, 10, 12, 4, 20)
+    for n, gap in enumerate((0, 60, 200, 450)):
+        y = 1320 + 4 * n
+        case.draw(rect(0.0625, y + 0.0625, 31.9375, y + 0.9375, 255, colour(rng)))
+        case.draw(rect(32.0625, y + 1.0625, 543.9375, y + 1.9375, 200, colour(rng)))
+        if n % 2:
+            case.accepted()
+        else:
+            case.idle()
+        case.write(0x00, 3)
+        case.wait(gap)
+        before = [case.pixel(x, y)[0] for x in (4, 27)]
+        case.draw(rect(4.0625, y + 0.0625, 27.9375, y + 0.9375, 160, colour(rng)))
+        after = [case.pixel(x, y)[0] for x in (4, 27)]
+        case.draw(rect(0.0625, y + 2.0625, 31.9375, y + 2.9375, 255, colour(rng)))
+        case.draw(rect(24.0625, y + 0.0625, 31.9375, y + 0.9375, 100, colour(rng)))
+        case.drain(label=f"queued_{gap}_cycles_behind_flush")
+        blends_matter(before[0], 4, y, "queued")
+        assert case.pixel(4, y)[0] == after[0]
+        blends_matter(after[1], 27, y, "evicted and filled again")
+    case.memory(85, 10, 85, 4, 20)
 
 
 # register map, status bits, enable and flush commands
