@@ -170,9 +170,13 @@ say so.
      - The scan-enable copies run on the ungated ``clk``. A group's root gate
        stays closed from its last shift until every copy is low, and then
        every gate opens together for capture.
-     - sequencer proof, scan shift simulation of the slice, which checks
-       that each capture changes every chain, and of the routed top (T6
-       netlist), which checks the group order around captures
+     - sequencer proof, whose common capture rule holds that a group whose
+       copy is low is clocked only on edges that clock all five groups and
+       fails on a copy of clock_control whose gates open as soon as their
+       own copy falls; scan shift simulation of the slice, which checks
+       that each capture changes every chain, and of the routed top (T6 and
+       T10 netlists), which checks the groups clocked at every edge of a
+       load and its captures
    * - S2
      - A flush wrote back dirty lines but left clean lines valid. The tag
        holds only the row, so after a FRAME_BASE change a clean line of the
@@ -199,7 +203,12 @@ say so.
        rule, in which a move starts only when B0 to B6 are empty and the
        whole L1 group is held while any move is active.
      - ``pixel_pipeline`` and its variant without the L1 term,
-       ``+test=ordering`` (a flush in traffic)
+       ``+test=ordering`` (a flush in traffic), and ``make pipeline-asserts``,
+       which binds assertions into every slice for the bench's ordering and
+       stress runs: no move starts in the cycle a group leaves L1, no group
+       leaves L1 during a move, and no pixel of the moved line is in B0 to
+       B6. It fails unless a group left L1 while a flush waited, and it
+       fails on slice copies whose flush may start as a group leaves L1
    * - A1
      - An arc with a hole of radius 1/16 pixel and an outer radius near 4,096
        pixels, centred off the screen at (-2048, -2048), drives the inner
