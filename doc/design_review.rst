@@ -184,8 +184,12 @@ say so.
      - serious
      - A flush invalidates every line. A FRAME_BASE write starts a flush,
        and the new base applies when that flush ends.
-     - ``+test=ordering`` (FRAME_BASE changes), ``+test=stress`` (flushes and
-       base changes among random primitives), ``line_protocol`` for the
+     - ``+test=ordering`` (FRAME_BASE changes, with directed sequences: a
+       half-opaque pixel at (0, 0) of frame B after frame A's pixel and a
+       flush, dirty lines at a FRAME_BASE write without a flush command, and
+       a return to frame A after its words were changed in memory, each held
+       against the word a stale line would give), ``+test=stress`` (flushes
+       and base changes among random primitives), ``line_protocol`` for the
        invalidation
    * - S3
      - The arc stepper gave the rims only as row extents, so arc rims were
@@ -193,7 +197,12 @@ say so.
      - serious
      - Each rim is an edge that carries a real signed distance at every
        pixel, and the stepper only bounds the spans.
-     - ``+test=shapes`` (arcs, rings and discs), ``+test=stress``
+     - ``+test=shapes`` (arcs, rings and discs, and a ring of radius 100
+       whose rim pixels at the shallow crossing 99.5 rows from the centre
+       must be partly covered), ``+test=stress``, and ``make model-test``,
+       which holds the reference model's rim coverage to the Euclidean
+       distance to the circle over radii 2 to 400, so that a model written
+       with row extents alone would fail it
    * - S4
      - A flush line move checked only B0 to B6, so it could start in the
        cycle in which a pixel of the same index left L1, and that pixel then
