@@ -196,7 +196,10 @@ say so.
        drawn without anti-aliasing.
      - serious
      - Each rim is an edge that carries a real signed distance at every
-       pixel, and the stepper only bounds the spans.
+       pixel, and the stepper only bounds the spans. The rim distance is the
+       quadratic form (r^2 - |p - c|^2) / 2r, which departs from the true
+       distance d by d^2 / 2r. In the model test's sweep that is at most 25 of
+       255 in coverage at radius 2 and about 2 at radius 100.
      - ``+test=shapes`` (arcs, rings and discs, and a ring of radius 100
        whose rim pixels at the shallow crossing 99.5 rows from the centre
        must be partly covered), ``+test=stress``, and ``make model-test``,

@@ -117,7 +117,9 @@ every level. `.ci/run` calls the test command:
 
 which runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the model's test, the shift sequencer's proof, the
-four-state reset check, the planted-fault tests of the own checks, the flow at
+four-state reset check, the pipeline assertions (`make pipeline-asserts`,
+which binds the line-move rules into every slice for the bench's ordering
+and stress runs) with their planted-fault test, the planted-fault tests of the own checks, the flow at
 full size through detailed routing at both levels, the early sign-off run and
 the floorplan and scan check on each placed level, the router and slack check
 of each routed level, the slice's scan shift simulation, and the equivalence
