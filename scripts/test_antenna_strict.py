@@ -69,6 +69,18 @@ def empty_tool(out):
     return folder
 
 
+# stand-in klayout that writes a cut-off report, and one that exits with an error
+def broken_tool(out, name, script):
+    folder = out / name
+    folder.mkdir(parents=True, exist_ok=True)
+    tool = folder / "klayout"
+    tool.write_text("#!/bin/sh\n"
+                    "for word in \"$@\"; do case $word in report=*) report=${word#report=};; esac; done\n"
+                    + script)
+    tool.chmod(0o755)
+    return folder
+
+
 def check(gds, top, out, extra=(), tools=None):
     command = [sys.executable, str(SCRIPT), "--gds", str(gds), "--top", top, "--out", str(out), *extra]
     environment = dict(os.environ)
@@ -112,6 +124,10 @@ def main():
         ("kit deck the edit no longer matches", long_wire, "long_wire", ["--pdk-root", str(changed_kit(args.pdk_root, out))],
          False, None),
         ("report without the deck's categories", inverter, "inverter", [], False, None, empty_tool(out)),
+        ("report cut off mid-element", inverter, "inverter", [], False, None,
+         broken_tool(out, "cut_tool", "echo '<report-database><categories><category><name>Ant' > \"$report\"\n")),
+        ("klayout exiting with an error", inverter, "inverter", [], False, None,
+         broken_tool(out, "failing_tool", "echo '<report-database><categories/><items/></report-database>' > \"$report\"\nexit 3\n")),
     ]
 
     misses = 0
