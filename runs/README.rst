@@ -147,11 +147,20 @@ the top. The records give cause, fix and the report lines.
      - 42 gcell edges (all within full capacity)
      - 0
      - 102,256 cells, 82.0%
+   * - T11
+     - 0298546, on T10's layout
+     - both levels' whole sign-off runs after the bench's new directed sequences: slice SIGNOFF PASS; top SIGNOFF OPEN (size, sdc, mutants), after a first top run started beside the slice's failed LVS for want of the slice's sign-off
+     - +0.023 (sign-off)
+     - 0
+     - +0.070
+     - as T10
+     - 0
+     - as T10
 
 The RTL is frozen from commit b1abe70 on. Runs S9 and T5 onwards are on
 the frozen RTL, except T5, which is on the RTL of 905e605.
 
 Records: slice_first_layout.rst (S1 to S7), slice_refit.rst (S8, and S9 in
 the runs table), top_first_synthesis.rst (T1, T2 and the geometry rework),
-top_placement.rst (T3, T4), top_routed.rst (T5, T6, T8, T9, T10). runs/signoff.csv
-holds the figures of the recorded sign-off runs, the slice's from S9 (T10 recorded the same) and the top's from T10.
+top_placement.rst (T3, T4), top_routed.rst (T5, T6, T8, T9, T10, T11). runs/signoff.csv
+holds the figures of the recorded sign-off runs, the slice's from S9 (T10 and T11 recorded the same) and the top's from T10 (T11 recorded the same).

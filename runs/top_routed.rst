@@ -333,3 +333,23 @@ which holds the same layout: no item in any of
 the deck's 31 categories, from the same edit of the kit's deck run before the
 script held it. The script's own run on T10's GDS, in 82 minutes at four
 threads, gave the same: PASS, 0 items in 31 categories.
+
+Run T11 repeats both levels' whole sign-off runs on T10's layout, because the
+bench gained directed sequences for the second review's cases (frame base
+changes, flushes against later primitives, rim coverage). RTL, flow and
+constraints are unchanged since T10, so T10's build was used, with the sources
+of a clean checkout of 0298546. The slice's whole run gave SIGNOFF PASS and
+recorded the same 17 figures (mutants 27 of 30 and 20 of 20).
+
+The first top run was started beside the slice's run instead of after it.
+Its LVS check found no sign-off of the slice, because the slice's run had
+emptied its folder, and it reported an error for the slice macro. That run
+was stopped, and the top's whole run was started again once the slice had
+passed. ``make signoff`` already runs them in that order. The second run gave
+SIGNOFF OPEN, as T10 did: 27 checks passed, DRC among them (143 minutes into
+the run), and only size, sdc and mutants are open, as ``signoff/pending``
+lists them. The recorded 19 figures are the same as T10's. The top's mutant
+score is 24 of 30 again. The control draw gave 19 of 20, where T10 gave
+20 of 20. Mutant 100 (a scan-enable copy, active only in shift mode) was a
+survivor this time; earlier draws had set it aside or caught it.
+The summary lines are in ``signoff_T11.txt``.

@@ -29,8 +29,12 @@ master the top does not use. With the name fixed (3f5fa8a), rtl and equiv
 passed alone on the same layout. The top's whole run repeated at 3f5fa8a
 gave SIGNOFF OPEN: 27 checks passed, DRC (done 130 minutes into the run) and LVS among them,
 and only the three pending items stay open. Only SIGNOFF PASS is signed off,
-so the top is not. The summary lines of both levels' runs are in
-[runs/signoff_T10.txt](runs/signoff_T10.txt).
+so the top is not. Run T11 repeated both levels' whole runs on the same
+layout at 0298546, after the bench gained the directed sequences of the
+second review's cases, with the same verdicts and figures (slice SIGNOFF
+PASS, top SIGNOFF OPEN on the same three items). The summary lines of both
+levels' runs are in [runs/signoff_T10.txt](runs/signoff_T10.txt) and
+[runs/signoff_T11.txt](runs/signoff_T11.txt).
 
 The RTL is frozen from commit b1abe70. Later RTL changes need a reason from a
 report, a review or a failing test, recorded in runs/.
@@ -66,7 +70,10 @@ The sustained workload run also gives 2,324 cycles per 1,200-pixel span on
 rows that are not cached (first touch). This README's figures come from run
 T10: `make signoff` from a clean checkout of commit 48b1373, with the top's
 whole sign-off run repeated at 3f5fa8a on the same layout
-([runs/top_routed.rst](runs/top_routed.rst)).
+([runs/top_routed.rst](runs/top_routed.rst)). Run T11, both levels' whole
+sign-off runs at 0298546 on that layout, recorded the same figures; its
+mutant counts are 27 of 30 and 20 of 20 for the slice, and 24 of 30 and 19
+of 20 for the top.
 
 ## Closed and open
 
@@ -86,8 +93,16 @@ Closed:
   workload.
 - The bench's eleven runs at both levels, coverage of 100% of lines and
   branches, the shift sequencer's proof and the protocol models.
-- CI (`make ci`), which passed at 2d1ff08 in 37 minutes from a clean checkout
-  with an empty HOME.
+- The four cases of the plan's second review (rows S1 to S4 of
+  doc/design_review.rst), each shown to hold on the design by a directed
+  check: the proof's common capture rule for the shift groups, the frame-base
+  and flush sequences of the ordering run, the rim coverage of the shapes run
+  and the model test against the distance to the circle, and the pipeline
+  assertions for line moves against L1 (`make pipeline-asserts`). Each was
+  seen to fail on a planted bad input. The sign-off runs of T11 include the
+  new bench sequences.
+- CI (`make ci`), which passed at 3b0dbb3 in about 48 minutes, beside the
+  T11 sign-off runs, from a clean checkout with an empty HOME.
 
 Open:
 
@@ -105,6 +120,12 @@ Open:
   flat timing, which uses the flow's extraction.
 - The sign-off command's rtl check compares 381 of the top's 33,213 points by
   20,000 random cycles rather than by proof.
+- The rim distance is the specification's quadratic form, which departs
+  from the true distance to the circle by up to 25 of 255 in coverage at
+  radius 2 (about 2 at radius 100), as the model test's sweep shows.
+- Two guard terms in the slice, the move term of the L1 advance and the
+  input term of the flush start, cannot be reached from the ports, since the
+  top sends nothing during a flush. A mutant in either would survive.
 - The second review's items are in doc/design_review.rst.
 
 ## Using it
