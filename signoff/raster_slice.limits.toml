@@ -26,3 +26,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# outline at 62% utilization of the core less the banks and their halos: 909.6 x 1,247.4 um
+[[goal]]
+figure = "die_area_um2"
+max = 1134636

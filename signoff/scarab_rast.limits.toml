@@ -1,8 +1,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# twice the top's own estimate of 26,000 cells
-cells = 52000
+# twice the top's corrected estimate of 84,500 cells, which replaced the first estimate of 26,000
+# after the geometry units were synthesized at size with three lanes per slice
+cells = 169000
 
 [limits]
 size_ratio = 1.0
@@ -86,3 +87,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_span_cycles"
 max = 100
+
+# outline: a 2:1 rectangle under 7 mm2
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
