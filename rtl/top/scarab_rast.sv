@@ -278,9 +278,28 @@ module scarab_rast import raster_pkg::*; (
     .miss_count_inc    (miss_count_inc)
   );
 
-  // The gate also stays open until mem_rd_data_ready has risen, since that register resets low and
-  // would otherwise get no edge after a core reset until the first fill request.
-  assign fill_evict_work = ~fill_evict_idle | (|fill_req_valid) | (|evict_valid) | ~mem_rd_data_ready;
+  // the idle flag gathers the band stages over every slice, too far for the gate's enable in one
+  // cycle, so it reaches the gate through a register. The unit leaves idle only on an edge that took
+  // a slice request, and a port's ready may stand high while the gate is shut, so requests open the
+  // gate in their own cycle. The register resets open to give mem_rd_data_ready its first edge.
+  logic fill_evict_request;
+  logic fill_evict_quiet;
+
+  assign fill_evict_request = (|fill_req_valid) | (|evict_valid);
+
+  always_ff @(posedge gclk_top or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      fill_evict_quiet <= 1'b0;
+    end else begin
+      fill_evict_quiet <= fill_evict_idle & ~fill_evict_request & mem_rd_data_ready;
+    end
+  end
+
+  assign fill_evict_work = ~fill_evict_quiet | fill_evict_request;
+
+  // the gate opens in every cycle that the unit's combinational need covers, so no edge is lost
+  fill_evict_edge_kept: assert property (@(posedge clk) disable iff (!core_rst_n || test_mode)
+    (fill_evict_idle & ~(|fill_req_valid) & ~(|evict_valid) & mem_rd_data_ready) | fill_evict_work);
 
   // raster slices; flush_done is held until the slice sees flush_req fall, so it keeps the gate open too
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
