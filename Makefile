@@ -46,8 +46,8 @@ FLOW_COMMON := flow/common.tcl flow/settings/common.tcl flow/stamp.py tools/tool
 
 .PHONY: all ci signoff synth units floorplan place views pictures congestion clean FORCE formal model model-test \
   raster_slice-equiv scarab_rast-equiv slice-equiv top-equiv equiv equiv-test slice-scan-shift top-scan-shift scan-shift four-state four-state-netlist pipeline-asserts pipeline-asserts-test \
-  slice-units top-units slice-synth slice-floorplan slice-scan-swap slice-grid slice-global-place slice-stitch slice-place slice-clock-tree slice-global-route slice-route slice-final slice-views slice-picture slice-congestion slice-ir-sources \
-  top-synth top-floorplan top-scan-swap top-grid top-global-place top-stitch top-place top-picture top-floorplan-picture top-congestion top-clock-tree top-global-route top-route top-final top-routed-picture
+  slice-units top-units slice-synth slice-floorplan slice-scan-swap slice-grid slice-global-place slice-stitch slice-place slice-clock-tree slice-global-route slice-route slice-eco slice-final slice-views slice-picture slice-congestion slice-ir-sources \
+  top-synth top-floorplan top-scan-swap top-grid top-global-place top-stitch top-place top-picture top-floorplan-picture top-congestion top-clock-tree top-global-route top-route top-eco top-final top-routed-picture
 
 all: place
 
@@ -104,11 +104,12 @@ $(call layout_stage,$(1),3_3_detail_place,detail_place,3_2_scan_stitch)
 $(call layout_stage,$(1),4_1_clock_tree,clock_tree,3_3_detail_place,constraints/$(1).shift.sdc)
 $(call layout_stage,$(1),5_1_global_route,global_route,4_1_clock_tree,constraints/$(1).shift.sdc)
 $(call layout_stage,$(1),5_2_detail_route,detail_route,5_1_global_route,constraints/$(1).shift.sdc)
+$(call layout_stage,$(1),5_3_eco,eco,5_2_detail_route,constraints/$(1).shift.sdc)
 
-# the routed stage is the final database; netlist, parasitics and the last checks come from it
-$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/5_2_detail_route.odb
-	cp $(BUILD)/$(1)/5_2_detail_route.odb $(BUILD)/$(1)/final.odb
-	cp $(BUILD)/$(1)/5_2_detail_route.def $$@
+# the ECO stage's database is the final one; netlist, parasitics and the last checks come from it
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/5_3_eco.odb
+	cp $(BUILD)/$(1)/5_3_eco.odb $(BUILD)/$(1)/final.odb
+	cp $(BUILD)/$(1)/5_3_eco.def $$@
 $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.def flow/finish.tcl
 	$$(call stage_env,$(1)) $(PNR_RUN) flow/finish.tcl > $(BUILD)/$(1)/6_1_finish.log 2>&1 || (tail -20 $(BUILD)/$(1)/6_1_finish.log; exit 1)
 
@@ -214,7 +215,7 @@ model:
 # the views leave out the input driver, which the top's own cells replace, and the functional mode's constants
 # on test_mode, scan_en and scan_in, so that the scan ports keep their arcs for the top's shift mode
 VIEWS_SDC_DROP := set_driving_cell set_case_analysis
-$(SLICE)/views.inputs: $(SLICE)/5_2_detail_route.odb flow/write_views.tcl constraints/raster_slice.func.sdc $(FLOW_COMMON) FORCE
+$(SLICE)/views.inputs: $(SLICE)/5_3_eco.odb flow/write_views.tcl constraints/raster_slice.func.sdc $(FLOW_COMMON) FORCE
 	@$(PYTHON) flow/stamp.py $@ --value "$(VIEWS_SDC_DROP)" $(filter-out FORCE,$^)
 $(SLICE)/raster_slice.lef $(SLICE)/raster_slice_slow.lib $(SLICE)/raster_slice_typ.lib $(SLICE)/raster_slice_fast.lib &: $(SLICE)/views.inputs
 	grep -v $(addprefix -e ,$(VIEWS_SDC_DROP)) constraints/raster_slice.func.sdc > $(SLICE)/views.sdc
@@ -234,6 +235,7 @@ slice-place: $(SLICE)/placed.def
 slice-clock-tree: $(SLICE)/4_1_clock_tree.odb
 slice-global-route: $(SLICE)/5_1_global_route.odb
 slice-route: $(SLICE)/5_2_detail_route.odb
+slice-eco: $(SLICE)/5_3_eco.odb
 slice-final: $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.gds
 slice-views: $(SLICE)/raster_slice.lef
 slice-picture: $(SLICE)/placed.png
@@ -257,6 +259,7 @@ top-congestion: $(TOP)/congestion.rpt
 top-clock-tree: $(TOP)/4_1_clock_tree.odb
 top-global-route: $(TOP)/5_1_global_route.odb
 top-route: $(TOP)/5_2_detail_route.odb
+top-eco: $(TOP)/5_3_eco.odb
 top-final: $(TOP)/final.def $(TOP)/final.v $(TOP)/final.gds
 top-routed-picture: $(TOP)/final.png
 
@@ -279,15 +282,15 @@ TIMING_TOP_STAGE ?= $(TOP)/4_1_clock_tree
 scarab_rast_ROUTED ?= yes
 
 raster_slice_TIMING_NETLISTS = $(TIMING_SLICE)/final.v
-raster_slice_TIMING_SPEF = $(TIMING_SLICE)/final.spef
+raster_slice_TIMING_SPEF = $(TIMING_SLICE)/final_CORNER.spef
 raster_slice_TIMING_BLOCKS =
-raster_slice_TIMING_NOTE = routed slice, the flow's extraction at the rules' one set of wire values for both corners
+raster_slice_TIMING_NOTE = routed slice, the flow's extraction with sign-off's capacitance scale for the corner
 raster_slice_TIMING_LEFS = --lef $(CELL_LEF) --lef $(SRAM_LEF)
 scarab_rast_TIMING_NETLISTS = $(if $(scarab_rast_ROUTED),$(TOP)/final.v,$(TIMING)/scarab_rast/placed.v) $(TIMING_SLICE)/final.v
-scarab_rast_TIMING_SPEF = $(if $(scarab_rast_ROUTED),$(TOP)/final.spef,$(TIMING)/scarab_rast/placed_fallback.spef $(TIMING)/scarab_rast/placed.spef)
-scarab_rast_TIMING_BLOCKS = $(foreach slice,0 1 2 3,u_slice$(slice) $(TIMING_SLICE)/final.spef)
+scarab_rast_TIMING_SPEF = $(if $(scarab_rast_ROUTED),$(TOP)/final_CORNER.spef,$(TIMING)/scarab_rast/placed_fallback.spef $(TIMING)/scarab_rast/placed.spef)
+scarab_rast_TIMING_BLOCKS = $(foreach slice,0 1 2 3,u_slice$(slice) $(TIMING_SLICE)/final_CORNER.spef)
 scarab_rast_TIMING_NOTE = $(if $(scarab_rast_ROUTED),routed top,top not routed: $(notdir $(TIMING_TOP_STAGE)) with the placer's placement estimates (OpenROAD's where the placer gives none)) \
-  and the routed slice's extraction in each copy, one set of wire values for both corners
+  and the routed slice's extraction in each copy, with sign-off's capacitance scale for the corner$(if $(scarab_rast_ROUTED),, (the top's estimates unscaled))
 scarab_rast_TIMING_LEFS = --lef $(CELL_LEF) --lef $(SRAM_LEF) --lef $(TIMING_SLICE)/raster_slice.lef
 
 # the specification's shift-group limits, in ns
@@ -312,11 +315,14 @@ $(TIMING)/scarab_rast/placed.v $(TIMING)/scarab_rast/placed.spef $(TIMING)/scara
 	  $(OPENROAD) -no_init -no_splash -exit scripts/placed_parasitics.tcl > $(TIMING)/scarab_rast/placed_fallback.log 2>&1 \
 	  || (tail -20 $(TIMING)/scarab_rast/placed_fallback.log; exit 1)
 
+# a routed level's extraction is read at its corner's scale: final_CORNER.spef stands for final_slow.spef or final_fast.spef
+corner_spef = $(subst _CORNER.spef,_$(2).spef,$(1))
 define timing_session
-$(TIMING)/$(1)/$(2)_$(3).tsv: $$($(1)_TIMING_NETLISTS) $$($(1)_TIMING_SPEF) constraints/$(1).$(2).sdc scripts/flat_timing.tcl
+$(TIMING)/$(1)/$(2)_$(3).tsv: $$($(1)_TIMING_NETLISTS) $$(call corner_spef,$$($(1)_TIMING_SPEF),$(3)) constraints/$(1).$(2).sdc scripts/flat_timing.tcl
 	mkdir -p $(TIMING)/$(1)
 	TIMING_TOP=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_SDC=constraints/$(1).$(2).sdc TIMING_THREADS=$(THREADS) \
-	  TIMING_NETLISTS="$$($(1)_TIMING_NETLISTS)" TIMING_SPEF="$$($(1)_TIMING_SPEF)" TIMING_BLOCK_SPEFS="$$($(1)_TIMING_BLOCKS)" \
+	  TIMING_NETLISTS="$$($(1)_TIMING_NETLISTS)" TIMING_SPEF="$$(call corner_spef,$$($(1)_TIMING_SPEF),$(3))" \
+	  TIMING_BLOCK_SPEFS="$$(call corner_spef,$$($(1)_TIMING_BLOCKS),$(3))" \
 	  TIMING_NOTE="$$($(1)_TIMING_NOTE)" TIMING_OUT=$(TIMING)/$(1)/$(2)_$(3) \
 	  $(PNR_RUN) scripts/flat_timing.tcl > $(TIMING)/$(1)/$(2)_$(3).log 2>&1 || (tail -20 $(TIMING)/$(1)/$(2)_$(3).log; exit 1)
 endef

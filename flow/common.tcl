@@ -51,6 +51,8 @@ proc load_rc {} {
   close $file
 }
 
+set scenes {}
+
 proc load_stage {name} {
   read_db [stage_file $name odb]
   read_sdc $::env(FLOW_SDC)
@@ -86,6 +88,7 @@ proc load_stage_scenes {name} {
     define_scene ${mode}_slow -mode $mode -liberty $slow
     define_scene ${mode}_fast -mode $mode -liberty $fast
   }
+  set ::scenes {func_slow func_fast shift_slow shift_fast}
   load_rc
   source_hook after_load
   set_dont_use $::dont_use_cells
@@ -205,11 +208,44 @@ proc report_hold_buffers {} {
   puts [format "hold buffers: %d cells, %.1f um2, %.2f%% of the standard-cell area" $count [expr {$hold / $units}] [expr {100.0 * $hold / $cells}]]
 }
 
-# extracted wires for timing, through a SPEF of the stage
+# A copy of a SPEF whose capacitance unit carries the corner's scale. Sign-off scales its one
+# extraction so, with resistance unscaled.
+proc write_scaled_spef {source target scale} {
+  set in [open $source]
+  set out [open $target w]
+  set found 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+      puts $out [format "*C_UNIT %s %s" [expr {$value * $scale}] $unit]
+      set found 1
+      break
+    }
+    puts $out $line
+  }
+  fcopy $in $out
+  close $in
+  close $out
+  if {!$found} {
+    error "no *C_UNIT line in $source"
+  }
+}
+
+# Extracted wires for timing: the nominal SPEF of the stage, and a copy for each corner at
+# sign-off's scale. Each scene, or the one corner of a view session, reads its own corner's copy.
 proc extract_for_timing {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef [stage_file $name spef]
-  read_spef [stage_file $name spef]
+  set corners [expr {$::scenes eq "" ? [list $::corner] : {slow fast}}]
+  foreach corner $corners {
+    write_scaled_spef [stage_file $name spef] [stage_file ${name}_$corner spef] [dict get $::wire_scales $corner]
+  }
+  if {$::scenes eq ""} {
+    read_spef [stage_file ${name}_$::corner spef]
+    return
+  }
+  foreach scene $::scenes {
+    read_spef -corner $scene [stage_file ${name}_[lindex [split $scene _] end] spef]
+  }
 }
 
 proc save_stage {name} {

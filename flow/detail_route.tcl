@@ -43,7 +43,7 @@ for {set round 0} {$macro_clock_pins ne "" && [report_macro_lead] < $macro_clock
 
 # setup and hold on extracted wires, the shift mode's scan paths included
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $routed_setup_margin
 detailed_placement -max_displacement $place_max_displacement
 global_route -end_incremental
 detailed_route {*}$route_args

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage_scenes 5_2_detail_route
+load_stage_scenes 5_3_eco
 
 # what the router left, counted afresh
 drt::check_drc -output_file [stage_file 6_1_route_drc rpt]

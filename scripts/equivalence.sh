@@ -15,7 +15,7 @@ else
   # left over from an earlier run is passed over. From the scan swap until the chains are stitched
   # the scan flops' test inputs are open, which the proof refuses, so those stages are passed over too.
   stages=(2_1_floorplan 2_2_scan_swap 2_3_power_grid 3_1_global_place 3_2_scan_stitch 3_3_detail_place
-    4_1_clock_tree 5_1_global_route 5_2_detail_route)
+    4_1_clock_tree 5_1_global_route 5_2_detail_route 5_3_eco)
   unstitched=" 2_2_scan_swap 2_3_power_grid 3_1_global_place "
   previous=$BUILD_DIR/synth.v
   [ -f "$previous" ] || { echo "equivalence of $level: FAILED, no synthesized netlist $previous" >&2; exit 1; }
@@ -31,7 +31,7 @@ else
     last=$database
     last_stage=$stage
   done
-  if [ "$last_stage" = 5_2_detail_route ] && [ -f "$BUILD_DIR/final.v" ] && [ ! "$BUILD_DIR/final.v" -ot "$last" ]; then
+  if [ "$last_stage" = 5_3_eco ] && [ -f "$BUILD_DIR/final.v" ] && [ ! "$BUILD_DIR/final.v" -ot "$last" ]; then
     last=$BUILD_DIR/final.v
     last_stage=final
   fi

@@ -65,6 +65,14 @@ set antenna_margin 10
 # hardened blocks whose edge nets get a diode each before global routing
 set antenna_guard_blocks {}
 
+# Sign-off's corners scale the extracted capacitance, resistance unscaled, and the routed
+# stages time each corner so.
+set wire_scales {slow 1.12 typ 1.0 fast 0.88}
+
+# Repair on those wires aims at zero slack. The routed top and slice of run T10 read 2 to 300 ps
+# worse in the flow than at sign-off on the worst ten endpoints of each mode and corner.
+set routed_setup_margin 0.0
+
 # routing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_thread_count 8

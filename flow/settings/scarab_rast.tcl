@@ -35,9 +35,15 @@ set row_min_width 25.0
 set place_density 0.62
 set placement_modes {func shift}
 
-# Sign-off's slow corner adds about 11% to the extracted wires, which the flow's extraction leaves
-# out. The top's long enable and band wires lost up to 0.4 ns to it, so repair keeps that back.
+# Placement, tree and global-route repair time both corners on the rules' nominal wires, about 11%
+# lighter than sign-off's slow corner, which the placer's estimates cannot scale by corner. The
+# top's long enable and band wires lost up to 0.4 ns to it, so those stages keep that back.
+# Routed repair reads sign-off's scaled wires and aims at the routed margin.
 set setup_margin 0.3
+
+# Routed repair and the ECO stage keep 0.1 ns on sign-off's scaled wires at the top, the slack
+# that the specification's closure aims at, since the flow reads no better than sign-off there.
+set routed_setup_margin 0.1
 
 # global routing capacity kept back by layer: the band above the slices needs Metal3 for its
 # east-west traffic, so less is held back there than in the slice

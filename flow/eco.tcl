@@ -1,0 +1,56 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+load_stage_scenes 5_2_detail_route
+set_macro_hold_margin
+set_thread_count $route_thread_count
+set started [clock seconds]
+
+# what sign-off's wires leave failing on the routed database
+proc eco_state {} {
+  return [dict create setup [worst_slack -max] hold [worst_slack -min] \
+    slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]]
+}
+
+proc report_eco_state {label state} {
+  puts [format "eco %s: setup %.3f ns, hold %.3f ns, slew violations %d, capacitance violations %d" $label \
+    [dict get $state setup] [dict get $state hold] [dict get $state slew] [dict get $state capacitance]]
+}
+
+extract_for_timing 5_3_eco_before
+set before [eco_state]
+report_eco_state before $before
+
+set failing [expr {[dict get $before setup] < $routed_setup_margin || [dict get $before hold] < 0.0
+  || [dict get $before slew] > 0 || [dict get $before capacitance] > 0}]
+if {!$failing} {
+  puts "eco: nothing fails, database unchanged"
+  file copy -force [stage_file 5_2_detail_route odb] [stage_file 5_3_eco odb]
+  file copy -force [stage_file 5_2_detail_route def] [stage_file 5_3_eco def]
+  puts "eco: [expr {[clock seconds] - $started}] s"
+  exit
+}
+
+# sizing and buffers on the routed design; fill comes out first so that cells can move
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $routed_setup_margin
+detailed_placement -max_displacement $place_max_displacement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc [stage_file 5_3_eco_drc rpt] -verbose 1
+
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+drt::check_drc -output_file [stage_file 5_3_eco_drc rpt]
+check_antennas -report_file [stage_file 5_3_eco_antennas rpt]
+
+extract_for_timing 5_3_eco
+report_eco_state after [eco_state]
+report_hold_buffers
+report_utilization
+report_timing_summary [stage_file 5_3_eco_timing rpt]
+save_stage 5_3_eco
+puts "eco: [expr {[clock seconds] - $started}] s"
