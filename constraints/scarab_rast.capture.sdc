@@ -49,10 +49,8 @@ set_output_delay {*}$core -max 2.6 $mem_outputs
 set_output_delay {*}$core -min 0.0 $mem_outputs
 
 # scan outputs
-# In capture the chain tails pass captured values to scan_out, which the test controller does not strobe. The
-# paths stay bounded by one core period; the slices' tails take 2.3 ns to their pins alone.
-set_output_delay {*}$core -max 0.0 [get_ports scan_out[*]]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out[*]]
+# scan_out has no delay here, since each group's gate opens only on scan_en or the group's scan-enable copy,
+# both held at 0 above, so the ports are constant in capture. Shift mode times the first unload bit.
 
 # register port
 set register [at_mean_arrival reg_clk]

@@ -92,6 +92,21 @@ set_input_delay {*}$slice3 -min 0.0 [get_ports {scan_in[13] scan_in[14] scan_in[
 set_output_delay {*}$slice3 -max 16.0 [get_ports {scan_out[13] scan_out[14] scan_out[15]}]
 set_output_delay {*}$slice3 -min 0.0 [get_ports {scan_out[13] scan_out[14] scan_out[15]}]
 
+# The first unload bit, which slice0's tails take at the last capture edge E, is read 16 ns before slice0's
+# first shift edge, and the integration notes put that edge 32 ns after E at the earliest, 8 ns short of
+# the group's period. Its path therefore gets 32 ns, of which the output budget takes 16.
+set_max_delay 32.0 -from [get_clocks shift_slice0] -to [get_ports {scan_out[4] scan_out[5] scan_out[6]}]
+
+# scan-out gates
+# Each group's gate opens on scan_en or the group's scan-enable copy. No change of either is strobed: scan_en
+# rises at least 32 ns before E and the first read comes 16 ns after E at the earliest, a copy rises while
+# scan_en is high, and it falls four clk cycles after its group's last shift edge, after the group's last
+# read. Each path is bounded to one group period instead, and tests/scan/scan_shift_tb.sv asserts the copies' order.
+set scan_out_ports [get_ports scan_out[*]]
+set copies [get_cells -of_objects [get_pins -of_objects [get_nets {u_clock_control.scan_enable[*]}] -filter "direction == output"]]
+set_max_delay 40.0 -from [get_ports scan_en] -to $scan_out_ports
+set_max_delay 40.0 -from $copies -to $scan_out_ports
+
 
 # primitive stream and memory port, on the top group's registers in this mode
 set_input_delay {*}$top -max 2.9 [get_ports {prim_valid prim_data[*]}]

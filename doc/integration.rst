@@ -120,10 +120,14 @@ and held until the group's next shift edge, which samples it. ``scan_out`` of
 a chain changes after its group's shift edge and is valid from 16 ns before
 the group's next shift edge. Both are timed against the group's own phase.
 
-Each ``scan_out`` bit is its chain's tail ANDed with test_mode. It is constant
-0 in func mode, so the test controller's inputs see no toggling there. In
-capture it follows the chain's tail and is not strobed. The first unload bit
-of a load is the tail's value after the last capture edge.
+Each ``scan_out`` bit is its chain's tail ANDed with the OR of ``scan_en``
+and the group's own scan-enable copy. It is constant 0 in func and capture
+mode, so the test controller's inputs see no toggling there, and it is open
+from before the first unload bit of a load until four ``clk`` cycles after
+its group's last shift edge, when the copy falls. The first unload bit of a
+load is the tail's value after the last capture edge. The bit that follows a
+group's last shift must be read within the first 8 ns of its window, before
+that copy falls. No path to ``scan_out`` is timed in capture mode.
 
 scan_en protocol
 ----------------
@@ -139,13 +143,14 @@ of the longest chain, and shorter chains are padded at the start of each load.
    edges may come at 155 MHz. After E the controller keeps ``clk`` stopped
    for at least 24 ns more, so that slice0's first shift edge, E + 2, comes at
    least 32 ns after E and the first unload bit, which the chain's tail takes
-   at E, is at ``scan_out`` 16 ns before it. The path from E to ``scan_out``
-   is timed in capture mode within one core period.
+   at E, is at ``scan_out`` 16 ns before it. The shift constraints bound the
+   path from E to slice0's ``scan_out`` bits to those 32 ns, budget included.
 #. After slice0's L-th shift, at edge E + 5 L - 3, the controller drops
    ``scan_en`` within 16 ns and keeps it low at least until the top's L-th
    shift, at edge E + 5 L + 1. This fall is timed. The block samples it four
    ``clk`` cycles, 32 ns, after slice0's edge, and the constraints treat the
-   path as a multicycle path of four cycles.
+   path as a multicycle path of four cycles. Each group's ``scan_out`` stays
+   open on its scan-enable copy, which falls at edge E + 5 L + 1 + g.
 #. Edges E + 5 L + 2 to E + 5 L + 5 clock no group.
 #. From edge E + 5 L + 6 every edge is a capture edge for every group, up to
    and including the edge that takes ``scan_en`` high again. There is at least

@@ -1004,11 +1004,28 @@ flow stitches its chains.
      - ``shift_top``
      - from scan insertion
 
-A chain's ``scan_out`` is its tail ANDed with test_mode, so it is constant 0
-in func mode. In capture it carries the chain's tail and is not strobed. The
-gate cannot use the group's scan-enable copy, because that copy rises one
+Inside a slice, a chain's ``scan_out`` is its tail ANDed with test_mode. At
+the top every ``scan_out`` bit is the chain's tail ANDed with the OR of
+``scan_en`` and the group's scan-enable copy, one OR gate for each group,
+which the flow inserts when it stitches the chains. ``scan_out`` is thus
+constant 0 in func and capture mode, where no budget covers it, and open only
+while the group shifts. Neither input suffices alone. The copy rises one
 ``clk`` cycle, 8 ns, before the group's first shift edge, which leaves the
-first unload bit too late for the 16 ns output budget.
+first unload bit too late for the 16 ns output budget, and ``scan_en`` falls
+after slice0's last shift, while the later groups still shift and are read.
+
+``scan_en`` rises at least 32 ns before E and stays high until every copy has
+risen, so the gate is open from before the first unload bit. Each copy falls
+four ``clk`` cycles, 32 ns, after its group's last shift edge. The bit that
+follows the last shift therefore stays at ``scan_out`` for 8 ns after the
+start of its 16 ns window, and the test controller must read it there. In
+shift mode the paths from ``scan_en`` and from the copies to ``scan_out`` are
+bounded to one group period, 40 ns, and not timed against a read, because no
+read sees a change of either. The scan shift testbench asserts that every copy
+rises while ``scan_en`` is high and falls after its group's last read. The
+path of the first unload bit, which slice0's tails take at E, is bounded in
+shift mode to 32 ns with its output budget, the least time from E to slice0's
+first shift edge. Capture mode times no path to ``scan_out``.
 
 
 Resets

@@ -59,6 +59,39 @@ if {$test_net eq "NULL"} {
   $test_port connect $test_net
 }
 
+# a register's cell is named after it, with the cell kind behind a dollar sign
+proc register_output {name} {
+  foreach inst [$::block getInsts] {
+    if {[string first "$name\$" [string map {\\ {}} [$inst getName]]] == 0} {
+      return [[$inst findITerm Q] getNet]
+    }
+  }
+  error "no register $name"
+}
+
+# The net that opens a group's scan outputs: the enable port alone, or where the level names the
+# groups' scan-enable copies, the port or the group's copy, through one gate for the group.
+set open_nets {}
+proc open_net {group x y} {
+  if {![info exists ::scan_out_copies]} {
+    return $::test_net
+  }
+  if {[dict exists $::open_nets $group]} {
+    return [dict get $::open_nets $group]
+  }
+  set slot [dict get $::shift_slots $group]
+  set copy [register_output [dict get $::scan_out_copies $group]]
+  set gate [odb::dbInst_create $::block [$::db findMaster $::scan_out_open_cell] "scan_out_open_$slot"]
+  set net [odb::dbNet_create $::block "scan_out_enable_$slot"]
+  [$gate findITerm A] connect $::test_net
+  [$gate findITerm B] connect $copy
+  [$gate findITerm X] connect $net
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  dict set ::open_nets $group $net
+  return $net
+}
+
 set chain_heads {}
 set chain_lines {}
 set strip [expr {round($scan_strip_height * $units)}]
@@ -91,18 +124,20 @@ foreach {group spec} $scan_groups {
       set previous [output_net $inst]
     }
 
-    # The scan output is gated by test_mode, so it stays constant in functional mode. The group's
-    # scan-enable copy rises only 8 ns ahead of the group's first shift edge, too late for the output budget.
+    # The scan output is gated, so it stays constant where the gate is shut. The group's scan-enable
+    # copy alone would open it only 8 ns ahead of the group's first shift edge, too late for the output
+    # budget, so the enable port takes part in every gate.
+    lassign [$tail getLocation] x y
+    set open [open_net $group $x $y]
     set out_net [free_port_net "scan_out\[$chain\]"]
     set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] "scan_out_gate_$chain"]
     [$gate findITerm A] connect $previous
-    [$gate findITerm B] connect $test_net
+    [$gate findITerm B] connect $open
     [$gate findITerm X] connect $out_net
-    lassign [$tail getLocation] x y
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
 
-    lappend chain_heads "# chain $chain: group $group, scan_in\[$chain\] to scan_out\[$chain\] through [$gate getName] gated by $scan_out_enable, enable [$enable getName], [llength $flops] flops"
+    lappend chain_heads "# chain $chain: group $group, scan_in\[$chain\] to scan_out\[$chain\] through [$gate getName] gated by [$open getName], enable [$enable getName], [llength $flops] flops"
     set position 0
     foreach inst $flops {
       lappend chain_lines "$chain\t$position\t[$inst getName]"
@@ -161,9 +196,11 @@ if {[info exists block_chains]} {
       }
 
       # The block's own gate is not seen through its timing view, so the top gates the chain
-      # again by test_mode, and the output stays constant in functional mode.
+      # again by its own scan-out enable, and the output stays constant in functional and capture modes.
       # The port keeps its net, whose name it shares, and the chain's tail moves to a net of its own.
       set port [$block findBTerm "scan_out\[$chain\]"]
+      set box [[lindex [$port getBPins] 0] getBBox]
+      set open [open_net $inst [$box xMin] [expr {[$box yMin] - 20 * $units}]]
       set tail_net [odb::dbNet_create $block "scan_out_tail_$chain"]
       foreach iterm [$out_net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -173,9 +210,8 @@ if {[info exists block_chains]} {
       }
       set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] "scan_out_gate_$chain"]
       [$gate findITerm A] connect $tail_net
-      [$gate findITerm B] connect $test_net
+      [$gate findITerm B] connect $open
       [$gate findITerm X] connect $out_net
-      set box [[lindex [$port getBPins] 0] getBBox]
       $gate setLocation [$box xMin] [expr {[$box yMin] - 20 * $units}]
       $gate setPlacementStatus PLACED
       set count 0
@@ -186,7 +222,7 @@ if {[info exists block_chains]} {
           incr count
         }
       }
-      lappend chain_heads "# chain $chain: block $inst, its chain $local, scan_in\[$chain\] to scan_out\[$chain\] through [$gate getName] gated by $scan_out_enable, $count flops"
+      lappend chain_heads "# chain $chain: block $inst, its chain $local, scan_in\[$chain\] to scan_out\[$chain\] through [$gate getName] gated by [$open getName], $count flops"
     }
   }
 }

@@ -686,6 +686,42 @@ def check_slice_chains(report, chains):
                     + (f"; {len(strays)} outside it, such as {strays[0]}" if strays else ""))
 
 
+# At the top each group's scan outputs open on scan_en or the group's own scan-enable copy, through one OR
+# gate, since scan_en alone falls before the later groups' last reads. Slots: slices 0 to 3, the top 4.
+def open_problem(netlist, gate, slot):
+    opener, inversions = netlist.source(gate, "B")
+    wanted = f"scan_en or u_clock_control.scan_enable[{slot}]"
+    if opener is None or opener[0] == "PIN" or inversions % 2 \
+            or not re.fullmatch(r"sg13g2_or2_\d+", netlist.design["components"][opener[0]]["master"]):
+        return f"{gate} is enabled by {opener}, not by {wanted}"
+    found = set()
+    for pin in netlist.inputs(opener[0]):
+        source, source_inversions = netlist.source(opener[0], pin)
+        if source is None or source_inversions % 2:
+            found.add(str(source))
+        elif source == ("PIN", "scan_en"):
+            found.add("scan_en")
+        elif source[1] == "Q" and source[0].replace("\\", "").startswith(f"u_clock_control.scan_enable[{slot}]$"):
+            found.add("copy")
+        else:
+            found.add(source[0])
+    if found != {"scan_en", "copy"}:
+        return f"{gate} is enabled by {opener[0]} of {', '.join(sorted(found))}, not by {wanted}"
+    return None
+
+
+def check_scan_out_gates(report, design, macros):
+    netlist = Netlist(design, macros)
+    for port in range(4):
+        driver, _ = netlist.source("PIN", f"scan_out[{port}]")
+        if driver is None or not driver[0].startswith("scan_out_gate_"):
+            report.item(False, f"gate/{port}", f"scan_out[{port}] comes from {driver}, not from its gate")
+            continue
+        problem = open_problem(netlist, driver[0], 4)
+        report.item(problem is None, f"gate/{port}", f"scan_out[{port}] through {driver[0]}, open on scan_en or "
+                    f"the top group's scan-enable copy" + (f"; {problem}" if problem else ""))
+
+
 def check_slice_scan_ports(report, design, macros):
     netlist = Netlist(design, macros)
     for port in range(4, 16):
@@ -693,15 +729,15 @@ def check_slice_scan_ports(report, design, macros):
         instance = f"u_slice{slice_index}"
         scan_in, in_inversions = netlist.source(instance, f"scan_in[{local}]")
         scan_out, inversions = netlist.source("PIN", f"scan_out[{port}]")
-        # the top gates the slice's chain output by test_mode
+        # the top gates the slice's chain output again
         gated = ""
         if scan_out and scan_out[0] != "PIN" and scan_out[0].startswith("scan_out_gate_"):
             gate = scan_out[0]
-            enable, enable_inversions = netlist.source(gate, "B")
+            problem = open_problem(netlist, gate, slice_index)
             scan_out, tail_inversions = netlist.source(gate, "A")
             inversions += tail_inversions
-            if enable != ("PIN", "test_mode") or enable_inversions % 2:
-                scan_out = ("gate", f"{gate} enabled by {enable}")
+            if problem:
+                scan_out = ("gate", problem)
             gated = f" through {gate}"
         ok = scan_in == ("PIN", f"scan_in[{port}]") and in_inversions % 2 == 0 \
             and scan_out == (instance, f"scan_out[{local}]") and inversions % 2 == 0
@@ -822,6 +858,7 @@ def main():
                 r"u_clock_control\.u_core_reset\..*",
             ])
             check_slice_scan_ports(report, design, macros)
+            check_scan_out_gates(report, design, macros)
             check_layers(report, design, settings, "TopMetal1", "TopMetal2")
         report.close()
     except (Unreadable, KeyError, ValueError, IndexError) as error:

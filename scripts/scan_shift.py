@@ -29,6 +29,8 @@ LEVELS = {
         ],
         # the register-port domain joins the top group in test mode
         "follower": ("\\u_clock_control.u_reg_clock.u_mux .X", 4),
+        # the scan-enable copy at each group's scan-out gate, which the flow inserts
+        "gate_copies": [f"scan_out_open_{slot}.B" for slot in range(5)],
         "period_ns": 8.0,
         "staggered": True,
         "ports": 16,
@@ -102,6 +104,7 @@ def write_probe(path, chains, level):
         ") (",
         "  output wire [MAX_LENGTH-1:0] chain_state [CHAIN_SLOTS],",
         "  output wire [GROUPS-1:0] group_clock,",
+        "  output wire [GROUPS-1:0] gate_copy,",
         "  output wire follower_clock",
         ");",
     ]
@@ -111,6 +114,11 @@ def write_probe(path, chains, level):
             lines.append(f"  assign chain_state[{slot}][{position}] = scan_shift_tb.dut.{hierarchical(instance)}.Q;")
     for group, clock in enumerate(setting["clocks"]):
         lines.append(f"  assign group_clock[{group}] = scan_shift_tb.dut.{clock};")
+    if "gate_copies" in setting:
+        for group, pin in enumerate(setting["gate_copies"]):
+            lines.append(f"  assign gate_copy[{group}] = scan_shift_tb.dut.{pin};")
+    else:
+        lines.append("  assign gate_copy = '0;")
     if "follower" in setting:
         lines.append(f"  assign follower_clock = scan_shift_tb.dut.{setting['follower'][0]};")
     else:
@@ -135,6 +143,7 @@ def write_config(path, chains, groups, level, loads, length):
         f"localparam realtime PERIOD = {setting['period_ns']}ns;",
         f"localparam bit STAGGERED = {int(setting['staggered'])};",
         f"localparam int FOLLOWED_GROUP = {setting['follower'][1] if 'follower' in setting else -1};",
+        f"localparam bit GATE_COPIES = {int('gate_copies' in setting)};",
         f"localparam int CAPTURES [{len(loads)}] = '{{{', '.join(map(str, loads))}}};",
     ]
     path.write_text("\n".join(lines) + "\n")

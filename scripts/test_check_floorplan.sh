@@ -53,6 +53,24 @@ expect "PASS  chain/0: 3 flops"
 expect "FAIL  chain/1: 2 flops; position 1 is fed by second_0 (Q) through an odd number of inversions (1)"
 expect "PASS  chain/2: 2 flops"
 
+# scan-out gates at the top: right for slice0 and chain 0, and planted faults on the others
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+python3 scripts/check_floorplan.py --level scarab_rast --def $cases/floorplan_scan_top.def \
+  --config $cases/floorplan_bad_slice.mk --chains $cases/floorplan_scan_top.chains.tsv \
+  --lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef --lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  --lef $cases/floorplan_scan_top.lef > "$scratch/out"
+expect_status $? 1
+cat "$scratch/out"
+expect "PASS  chain/4: scan_in[4] and scan_out[4] through scan_out_gate_4 on u_slice0 chain 0"
+expect "PASS  chain/6: scan_in[6] and scan_out[6] through scan_out_gate_6 on u_slice0 chain 2"
+expect "FAIL  chain/7: scan_in\[7\] and scan_out\[7\] through scan_out_gate_7 on u_slice1 chain 0; scan_out comes from ('gate', 'scan_out_gate_7 is enabled by scan_out_open_1 of scan_en, u_clock_control.scan_enable\[0\]"
+expect "FAIL  chain/10: scan_in\[10\] and scan_out\[10\] through scan_out_gate_10 on u_slice2 chain 0; scan_out comes from ('gate', \"scan_out_gate_10 is enabled by ('PIN', 'test_mode')"
+expect "FAIL  chain/13: scan_in\[13\] and scan_out\[13\] through scan_out_gate_13 on u_slice3 chain 0; scan_out comes from ('gate', \"scan_out_gate_13 is enabled by ('PIN', 'scan_en')"
+expect "PASS  gate/0: scan_out\[0\] through scan_out_gate_0"
+expect "FAIL  gate/1: scan_out\[1\] through scan_out_gate_1, open on scan_en or the top group's scan-enable copy; scan_out_gate_1 is enabled by ('scan_out_open_and', 'X')"
+expect "FAIL  gate/2: scan_out\[2\] comes from None, not from its gate"
+expect "19 misses"
+
 # a master that no LEF holds
 sed 's/sg13g2_inv_1/unknown_cell/' $cases/floorplan_bad_slice.def > "$scratch/unknown.def"
 python3 scripts/check_floorplan.py --level raster_slice --def "$scratch/unknown.def" \

@@ -94,6 +94,14 @@ def register_clock_from_port(source, target):
     return "the register-port clock mux selects reg_clk in test mode"
 
 
+# the top group's scan-out gate opens on slice0's scan-enable copy, which falls before the top's last read
+def early_copy(source, target):
+    text = Path(source).read_text()
+    text = set_pin(text, "scan_out_open_4", "B", pin_net(text, "scan_out_open_0", "B"))
+    Path(target).write_text(text)
+    return "the top group's scan-out gate opens on slice0's scan-enable copy"
+
+
 # the scan enable held high inside the slice, so a capture edge shifts instead
 def stick_scan_enable(netlists, target):
     index = len(netlists) - 1
@@ -115,7 +123,7 @@ def run(arguments, netlists, chains, out):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="the scan shift simulation must fail on a bad chain file and a cut chain")
+    parser = argparse.ArgumentParser(description="the scan shift simulation must fail on a bad chain file, a cut chain and a bad clock or scan-out gate")
     parser.add_argument("--level", required=True)
     parser.add_argument("--netlist", required=True, action="append", help="the level's netlist, then any block netlists")
     parser.add_argument("--chains", help="chain file; without it only the top's clock cases run")
@@ -140,6 +148,10 @@ def main():
         port = out / "port_clock.v"
         what = register_clock_from_port(level_netlist, port)
         cases.append((what, [str(port)] + blocks, known.chains, r"the register-port clock misses the top group's"))
+        early = out / "early_copy.v"
+        what = early_copy(level_netlist, early)
+        cases.append((what, [str(early)] + blocks, known.chains,
+                      r"group 4: its scan-enable copy at the scan-out gate falls at [\d.]+ ns, before the group's last read"))
     if not cases:
         raise SystemExit("no bad input applies without a chain file at this level")
 

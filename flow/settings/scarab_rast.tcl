@@ -21,6 +21,19 @@ set scan_groups {
   top {root u_clock_control.u_top_gate.u_gate enable {register u_clock_control.scan_enable[4]} chains {0 1 2 3}}
 }
 
+# Only shift opens scan_out, so it is constant in capture and functional modes, where no budget
+# covers it. scan_en alone falls after slice0's last shift, while the later groups still shift and
+# are read, so each group's gate takes scan_en or the group's own scan-enable copy, through one OR.
+set scan_out_enable scan_en
+set scan_out_open_cell sg13g2_or2_1
+set scan_out_copies {
+  u_slice0 u_clock_control.scan_enable[0]
+  u_slice1 u_clock_control.scan_enable[1]
+  u_slice2 u_clock_control.scan_enable[2]
+  u_slice3 u_clock_control.scan_enable[3]
+  top u_clock_control.scan_enable[4]
+}
+
 # each slice keeps its own three chains, numbered on from these
 set block_chains {u_slice0 4 u_slice1 7 u_slice2 10 u_slice3 13}
 

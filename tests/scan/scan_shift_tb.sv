@@ -14,6 +14,7 @@ module scan_shift_tb;
   wire  [PORTS-1:0] scan_out;
   wire  [MAX_LENGTH-1:0] chain_state [CHAIN_SLOTS];
   wire  [GROUPS-1:0] group_clock;
+  wire  [GROUPS-1:0] gate_copy;
   wire  follower_clock;
 
   always #(PERIOD / 2) clk = ~clk;
@@ -91,6 +92,7 @@ module scan_shift_tb;
   ) probe (
     .chain_state    (chain_state),
     .group_clock    (group_clock),
+    .gate_copy      (gate_copy),
     .follower_clock (follower_clock)
   );
 
@@ -130,7 +132,7 @@ module scan_shift_tb;
   longint unknown = 0;
 
   // the first few of each kind are shown
-  typedef enum int {UNLOAD, CONTENTS, CAPTURE, EDGES} kind_t;
+  typedef enum int {UNLOAD, CONTENTS, CAPTURE, EDGES, COPY} kind_t;
   int kind_errors [kind_t];
 
   task automatic report(kind_t kind, string message);
@@ -159,6 +161,29 @@ module scan_shift_tb;
     if (r >= 2 && r <= 5 * length + 1) groups[(r - 2) % 5] = 1'b1;
     return groups;
   endfunction
+
+  // Where a group's scan-out gate opens on scan_en or the group's scan-enable copy, the copy's path to
+  // scan_out is bounded but not timed against a read. A copy must therefore rise only while scan_en is
+  // high, and fall only after its group's last read of the load.
+  logic [GROUPS-1:0] reads_due = '0;
+  int copy_rises [GROUPS] = '{default: 0};
+  int copy_falls [GROUPS] = '{default: 0};
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_copy
+    logic previous = 1'b0;
+    always @(gate_copy[g]) begin
+      if (GATE_COPIES && previous === 1'b0 && gate_copy[g] === 1'b1) begin
+        copy_rises[g]++;
+        checked++;
+        if (scan_en !== 1'b1) report(COPY, $sformatf("group %0d: its scan-enable copy at the scan-out gate rises at %0.1f ns while scan_en is %b", g, $realtime, scan_en));
+      end else if (GATE_COPIES && previous === 1'b1 && gate_copy[g] === 1'b0) begin
+        copy_falls[g]++;
+        checked++;
+        if (reads_due[g]) report(COPY, $sformatf("group %0d: its scan-enable copy at the scan-out gate falls at %0.1f ns, before the group's last read of the load", g, $realtime));
+      end
+      previous = gate_copy[g];
+    end
+  end
 
   logic [MAX_LENGTH-1:0] captured [CHAIN_SLOTS];
   logic [MAX_LENGTH-1:0] loaded [CHAIN_SLOTS];
@@ -201,6 +226,7 @@ module scan_shift_tb;
           for (int n = 1; n <= length; n++) sent[c][n] = 1'($urandom_range(1));
           scan_in[PORT[c]] = sent[c][1];
         end
+        reads_due = '1;
         scan_en = 1'b1;
       end
 
@@ -231,6 +257,9 @@ module scan_shift_tb;
             report(UNLOAD, $sformatf("chain %0d after %0d shifts at %0.1f ns: scan_out %b, expected %b", PORT[c], m, $realtime, scan_out[PORT[c]], expected));
           end
         end
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        if (shifts_done(g, r, length) == length && shift_edge(g, length) == r) reads_due[g] = 1'b0;
       end
 
       // the chain holds the bits sent once its group has shifted `length` times
@@ -279,6 +308,13 @@ module scan_shift_tb;
     for (int i = 0; i < $size(CAPTURES); i++) begin
       start = next_start;
       load(start, MAX_LENGTH, i + 1 < $size(CAPTURES) ? CAPTURES[i + 1] : 1, next_start);
+    end
+
+    // every copy rose and fell once in each load
+    for (int g = 0; g < GROUPS; g++) begin
+      if (GATE_COPIES && (copy_rises[g] != $size(CAPTURES) + 1 || copy_falls[g] != $size(CAPTURES) + 1)) begin
+        report(COPY, $sformatf("group %0d: its scan-enable copy at the scan-out gate rose %0d and fell %0d times in %0d loads", g, copy_rises[g], copy_falls[g], $size(CAPTURES) + 1));
+      end
     end
 
     if (errors > 0) begin
