@@ -2,6 +2,7 @@
 
 module port_checker (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        rst_n,
   input  logic        reg_clk,
   input  logic        reg_rst_n,
@@ -36,6 +37,8 @@ module port_checker (
   bit core_reset_seen;
   bit reg_reset_seen;
   int core_reset_age;
+  longint clk_edges;
+  longint reg_clk_edges;
 
   bit held_rd_req;
   logic [23:0] held_rd_addr;
@@ -55,6 +58,8 @@ module port_checker (
     core_reset_seen = 0;
     reg_reset_seen = 0;
     core_reset_age = ACK_GRACE;
+    clk_edges = 0;
+    reg_clk_edges = 0;
     held_rd_req = 0;
     held_rd_addr = '0;
     held_wr = 0;
@@ -85,26 +90,40 @@ module port_checker (
 
   // a simulator that starts from random state may hold the synchronized reset low already, and
   // then a register sees no reset edge before its first clock; the first reset is therefore
-  // judged at clock edges only
+  // judged at clock edges only. In test mode the port drives the reset directly, so every
+  // reset is judged before the next clock edge
   always @(negedge rst_n) begin
     bit armed;
-    armed = core_reset_seen;
+    longint edges_before;
+    armed = core_reset_seen || test_mode;
     core_reset_seen = 1;
     core_reset_age = 0;
-    #0.1;
-    if (armed && !rst_n) begin
-      check_core_quiet("after core reset is asserted");
+    edges_before = clk_edges;
+    #0.001;
+    if (armed && !rst_n && clk_edges == edges_before) begin
+      check_core_quiet("after core reset is asserted, before the next clk edge");
     end
   end
 
+  // the register port runs on reg_clk, and on clk in test mode
   always @(negedge reg_rst_n) begin
     bit armed;
-    armed = reg_reset_seen;
+    longint edges_before;
+    armed = reg_reset_seen || test_mode;
     reg_reset_seen = 1;
-    #0.1;
-    if (armed && !reg_rst_n) begin
-      check_reg_quiet("after port reset is asserted");
+    edges_before = test_mode ? clk_edges : reg_clk_edges;
+    #0.001;
+    if (armed && !reg_rst_n && (test_mode ? clk_edges : reg_clk_edges) == edges_before) begin
+      check_reg_quiet("after port reset is asserted, before the next edge of its clock");
     end
+  end
+
+  always @(posedge clk) begin
+    clk_edges++;
+  end
+
+  always @(posedge reg_clk) begin
+    reg_clk_edges++;
   end
 
   always @(posedge clk) begin
@@ -118,7 +137,8 @@ module port_checker (
       if (core_reset_seen) begin
         core_reset_done = 1;
       end
-      if (core_reset_done) begin
+      // transfers are not judged in test mode, where the scan enables may shift the port registers
+      if (core_reset_done && !test_mode) begin
         if ($isunknown({prim_ready, mem_rd_req_valid, mem_wr_valid, mem_rd_data_ready})) begin
           report("unknown control output on the core ports");
         end

@@ -2,14 +2,18 @@
 
 module reset_release (
   input  logic    clk,
+  input  logic    test_mode,
   input  logic    rst_n,
   input  var real skew_ns,
   input  logic    mem_rd_data_ready
 );
 
   // the core leaves reset on the second clk edge after rst_n rises, so its registered outputs
-  // first change on the third; a rise within a picosecond of an edge leaves the count open
+  // first change on the third; a rise within a picosecond of an edge leaves the count open.
+  // In test mode the synchronizer is bypassed and the first edge sets the output. Only that
+  // edge is judged there, since later edges may be shift edges
   localparam int FIRST_EDGE = 3;
+  localparam int FIRST_EDGE_TEST = 1;
   localparam real EDGE_MARGIN_NS = 0.001;
 
   int errors;
@@ -55,6 +59,12 @@ module reset_release (
       edges++;
     end
     #(skew_ns);
+    if (running && rst_n && !reported && test_mode) begin
+      if (edges == FIRST_EDGE_TEST && mem_rd_data_ready !== 1'b1) begin
+        report($sformatf("mem_rd_data_ready %b after the first clk edge that follows the rise of rst_n in test mode", mem_rd_data_ready));
+      end
+      reported = 1;
+    end
     if (running && rst_n && !reported) begin
       // held at 1 from the end of the reset
       if (edges < FIRST_EDGE && counted && mem_rd_data_ready !== 1'b0) begin

@@ -43,6 +43,18 @@ module scarab_rast_tb import bench_pkg::*; ();
   logic [31:0] reg_rdata;
   logic [15:0] scan_out;
   logic        accept_blocked;
+  logic        test_mode;
+  logic        scan_en;
+  logic        master_clk;
+  logic        crossing_clk;
+  logic        master_req;
+  logic        master_write;
+  logic [7:0]  master_addr;
+  logic [31:0] master_wdata;
+  logic        test_req;
+  logic        test_write;
+  logic [7:0]  test_addr;
+  logic [31:0] test_wdata;
 
   string test_name;
   string case_path;
@@ -81,7 +93,9 @@ module scarab_rast_tb import bench_pkg::*; ();
     clk = 0;
     forever begin
       #(period_ns / 2.0);
-      clk = ~clk;
+      if (!test_mode) begin
+        clk = ~clk;
+      end
     end
   end
 
@@ -99,9 +113,17 @@ module scarab_rast_tb import bench_pkg::*; ();
     #(reg_phase_ns);
     forever begin
       #(REG_PERIOD_NS / 2.0);
-      reg_clk = ~reg_clk;
+      reg_clk = test_mode ? 1'b0 : ~reg_clk;
     end
   end
+
+  // in test mode reg_clk stands still and the register port is driven on clk edges
+  assign master_clk = test_mode ? 1'b0 : reg_clk;
+  assign crossing_clk = test_mode ? 1'b0 : clk;
+  assign reg_req = test_mode ? test_req : master_req;
+  assign reg_write = test_mode ? test_write : master_write;
+  assign reg_addr = test_mode ? test_addr : master_addr;
+  assign reg_wdata = test_mode ? test_wdata : master_wdata;
 
   initial begin
     cycle = 0;
@@ -135,8 +157,8 @@ module scarab_rast_tb import bench_pkg::*; ();
     .reg_addr          (reg_addr),
     .reg_wdata         (reg_wdata),
     .reg_rdata         (reg_rdata),
-    .test_mode         (1'b0),
-    .scan_en           (1'b0),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .scan_in           (16'b0),
     .scan_out          (scan_out)
   );
@@ -169,20 +191,21 @@ module scarab_rast_tb import bench_pkg::*; ();
   );
 
   reg_master u_regs (
-    .reg_clk    (reg_clk),
+    .reg_clk    (master_clk),
     .reg_rst_n  (reg_rst_n),
     .skew_ns    (reg_skew_ns),
     .core_cycle (cycle),
-    .req        (reg_req),
+    .req        (master_req),
     .ack        (reg_ack),
-    .write      (reg_write),
-    .addr       (reg_addr),
-    .wdata      (reg_wdata),
+    .write      (master_write),
+    .addr       (master_addr),
+    .wdata      (master_wdata),
     .rdata      (reg_rdata)
   );
 
   port_checker u_checker (
     .clk               (clk),
+    .test_mode         (test_mode),
     .rst_n             (rst_n),
     .reg_clk           (reg_clk),
     .reg_rst_n         (reg_rst_n),
@@ -209,13 +232,14 @@ module scarab_rast_tb import bench_pkg::*; ();
 
   reset_release u_release (
     .clk               (clk),
+    .test_mode         (test_mode),
     .rst_n             (rst_n),
     .skew_ns           (check_skew_ns),
     .mem_rd_data_ready (mem_rd_data_ready)
   );
 
   register_crossing u_crossing (
-    .clk        (clk),
+    .clk        (crossing_clk),
     .rst_n      (rst_n),
     .reg_clk    (reg_clk),
     .reg_rst_n  (reg_rst_n),
@@ -240,7 +264,11 @@ module scarab_rast_tb import bench_pkg::*; ();
 
   task automatic finish_run();
     int total;
-    u_crossing.summary();
+    if (test_mode) begin
+      $display("test mode: %0d clk edges, %0d output changes, %0d reads, %0d reads timed in capture after a load", test_edges, test_output_changes, test_reads, test_timed_reads);
+    end else begin
+      u_crossing.summary();
+    end
     total = total_errors();
     $display("FIGURE cycles %0d", cycle);
     $display("compared %0d words, %0d memory reads, %0d memory writes, %0d reads dropped by resets", compared_words, u_memory.reads, u_memory.writes, u_memory.dropped_reads);
@@ -479,6 +507,221 @@ module scarab_rast_tb import bench_pkg::*; ();
     if (flushed && u_memory.writes - writes_at_reset != 4 * longint'(miss_count)) begin
       report($sformatf("%0d words written since reset for %0d fills, after a flush", u_memory.writes - writes_at_reset, miss_count));
     end
+  endtask
+
+  // test mode, where the bench gives every clk edge and compares the outputs across it
+  localparam real TEST_PERIOD_NS = 8.0;
+  localparam int TEST_ACCESS_EDGES = 64;
+  localparam int TEST_CAPTURE_EDGES = 64;
+
+  int test_edges;
+  int test_output_changes;
+  int test_reads;
+  int test_timed_reads;
+  int test_reference_edges;
+  bit test_requests;
+  bit test_capture_phase;
+  bit test_request_timed;
+  bit test_last_in_capture;
+  bit test_scan_en_next;
+  int test_request_edge;
+
+  function automatic logic [148:0] top_outputs();
+    return {prim_ready, mem_rd_req_valid, mem_rd_req_addr, mem_rd_data_ready, mem_wr_valid, mem_wr_addr, mem_wr_data, reg_ack, reg_rdata};
+  endfunction
+
+  function automatic void expect_outputs_reset(string when);
+    if ({prim_ready, mem_rd_req_valid, mem_rd_data_ready, mem_wr_valid, reg_ack, reg_rdata} !== '0) begin
+      report($sformatf("outputs not at their reset values %s (prim_ready %b rd_req_valid %b rd_data_ready %b wr_valid %b ack %b rdata %08h)", when, prim_ready, mem_rd_req_valid, mem_rd_data_ready, mem_wr_valid, reg_ack, reg_rdata));
+    end
+  endfunction
+
+  // back-to-back reads of ID; the time of each is counted in clk edges from its request
+  task automatic test_request_step();
+    if (!test_requests) begin
+      return;
+    end
+    if (test_req && reg_ack) begin
+      test_reads++;
+      if (test_request_timed) begin
+        test_timed_reads++;
+        if (test_edges - test_request_edge != test_reference_edges) begin
+          report($sformatf("read requested in capture after a load took %0d clk edges, where capture alone takes %0d", test_edges - test_request_edge, test_reference_edges));
+        end
+        if (reg_rdata != ID_VALUE) begin
+          report($sformatf("read of ID in capture after a load returns %08h", reg_rdata));
+        end
+      end
+      test_req = 0;
+    end else if (!test_req && !reg_ack && test_requests) begin
+      test_req = 1;
+      test_write = 0;
+      test_addr = REG_ID;
+      test_request_edge = test_edges;
+      test_request_timed = test_capture_phase && test_last_in_capture;
+      test_last_in_capture = test_capture_phase;
+    end
+  endtask
+
+  // a register of the top group may change only after an edge that clocks the group, and
+  // every output but scan_out is driven by such a register
+  task automatic test_edge(bit top_clocked, int index);
+    logic [148:0] outputs_before;
+    logic [148:0] outputs_after;
+    outputs_before = top_outputs();
+    clk = 1;
+    test_edges++;
+    #(TEST_PERIOD_NS / 4.0);
+    outputs_after = top_outputs();
+    if (outputs_after != outputs_before) begin
+      test_output_changes++;
+      if (!top_clocked) begin
+        report($sformatf("outputs changed after edge E + %0d, which clocks no top group (before %h, after %h)", index, outputs_before, outputs_after));
+      end
+    end
+    scan_en = test_scan_en_next;
+    test_request_step();
+    #(TEST_PERIOD_NS / 4.0);
+    clk = 0;
+    #(TEST_PERIOD_NS / 2.0);
+  endtask
+
+  // one access on clk edges, with reg_clk stopped
+  task automatic test_access(bit is_write, logic [7:0] addr, logic [31:0] value, output logic [31:0] result, output int edges);
+    int waited;
+    test_req = 1;
+    test_write = is_write;
+    test_addr = addr;
+    test_wdata = value;
+    edges = 0;
+    while (!reg_ack && edges < TEST_ACCESS_EDGES) begin
+      test_edge(1, -1);
+      edges++;
+    end
+    if (!reg_ack) begin
+      report($sformatf("test mode: no acknowledge within %0d clk edges for %s of %02h", TEST_ACCESS_EDGES, is_write ? "write" : "read", addr));
+    end
+    result = reg_rdata;
+    test_req = 0;
+    waited = 0;
+    while (reg_ack && waited < TEST_ACCESS_EDGES) begin
+      test_edge(1, -1);
+      waited++;
+    end
+    if (reg_ack) begin
+      report("test mode: acknowledge stays high after the request fell");
+    end
+  endtask
+
+  // both resets with clk stopped act at once, and the core leaves reset without its synchronizer
+  task automatic test_resets(real length_ns);
+    reg_rst_n = 0;
+    core_reset_begin();
+    #(length_ns);
+    reg_rst_n = 1;
+    core_reset_end();
+    #1.0;
+    expect_outputs_reset("after both resets rose in test mode, before any clk edge");
+    #10.0;
+  endtask
+
+  // capture alone: every edge clocks the register port, which answers on clk
+  task automatic test_capture_accesses();
+    logic [31:0] result;
+    int edges;
+    // a read that follows another at once waits for the first one's done to fall, so the later
+    // reads give the time that the reads after a load are held to
+    test_access(0, REG_ID, '0, result, edges);
+    $display("test mode: a read in capture after an idle port takes %0d clk edges", edges);
+    for (int i = 0; i < 3; i++) begin
+      test_access(0, REG_ID, '0, result, edges);
+      if (result != ID_VALUE) begin
+        report($sformatf("test mode: ID reads %08h", result));
+      end
+      if (i == 0) begin
+        test_reference_edges = edges;
+      end else if (edges != test_reference_edges) begin
+        report($sformatf("test mode: reads of ID in capture take %0d and %0d clk edges", test_reference_edges, edges));
+      end
+    end
+    $display("test mode: a read in capture that follows another takes %0d clk edges from its request to its acknowledge", test_reference_edges);
+    test_access(1, REG_CONTROL, 32'h1, result, edges);
+    if (prim_ready !== 1'b1) begin
+      report("test mode: prim_ready low after CONTROL.enable was written 1");
+    end
+    test_access(0, REG_CONTROL, '0, result, edges);
+    if (result != 32'h1) begin
+      report($sformatf("test mode: CONTROL reads %08h after 1 was written", result));
+    end
+    test_access(1, REG_CONTROL, 32'h0, result, edges);
+    if (prim_ready !== 1'b0) begin
+      report("test mode: prim_ready high after CONTROL.enable was written 0");
+    end
+  endtask
+
+  // a load as the test controller gives it: scan_en rises with clk stopped, E follows 32 ns
+  // later and E + 1 32 ns after E, then an edge every 8 ns. Group g shifts at E + 2 + g + 5 (n - 1),
+  // so the top at E + 6 + 5 (n - 1). scan_en falls after slice0's last shift, E + 5 L - 3, edges
+  // E + 5 L + 2 to E + 5 L + 5 clock no group, and every later edge clocks all five. Reads run
+  // throughout; a cut stops the clock after edge E + cut
+  task automatic test_load(int length, int cut);
+    int last;
+    int capture_from;
+    int timed_before;
+    test_requests = 1;
+    test_capture_phase = 0;
+    test_scan_en_next = 1;
+    scan_en = 1;
+    #32.0;
+    test_edge(1, 0);
+    #24.0;
+    capture_from = 5 * length + 6;
+    last = capture_from + TEST_CAPTURE_EDGES;
+    timed_before = test_timed_reads;
+    for (int i = 1; i <= last; i++) begin
+      bit top_clocked;
+      if (cut > 0 && i > cut) begin
+        break;
+      end
+      top_clocked = (i >= 6 && i <= 5 * length + 1 && (i - 6) % 5 == 0) || i >= capture_from;
+      if (i == 5 * length - 3) begin
+        test_scan_en_next = 0;
+      end
+      test_capture_phase = i >= capture_from;
+      test_edge(top_clocked, i);
+    end
+    test_requests = 0;
+    test_capture_phase = 0;
+    if (cut == 0 && test_timed_reads == timed_before) begin
+      report("no read was requested and acknowledged in capture after the load");
+    end
+  endtask
+
+  // a load cut by both resets with clk stopped; a read is raised in the reset and held, so the
+  // next load starts with a request waiting
+  task automatic test_cut_load(int length, int cut);
+    test_load(length, cut);
+    test_requests = 0;
+    #10.0;
+    reg_rst_n = 0;
+    core_reset_begin();
+    test_req = 0;
+    test_scan_en_next = 0;
+    scan_en = 0;
+    #(RESET_MIN_NS / 2.0);
+    test_write = 0;
+    test_addr = REG_ID;
+    test_req = 1;
+    test_request_edge = test_edges;
+    test_request_timed = 0;
+    test_last_in_capture = 0;
+    test_requests = 1;
+    #(RESET_MIN_NS / 2.0);
+    reg_rst_n = 1;
+    core_reset_end();
+    #1.0;
+    expect_outputs_reset("after a load was cut by both resets, before any clk edge");
+    #10.0;
   endtask
 
   // scenarios
@@ -795,6 +1038,9 @@ module scarab_rast_tb import bench_pkg::*; ();
       "release_writes": u_memory.stall_writes = 0;
       "watch_fill": u_memory.watch(value[23:0]);
       "await_fill": await_fill(5000);
+      "scan_capture": test_capture_accesses();
+      "scan_load": test_load(int'(value), 0);
+      "scan_cut": test_cut_load(int'(value[15:8]), int'(value[7:0]));
       default: report($sformatf("unknown scenario %s", name));
     endcase
   endtask
@@ -1165,6 +1411,23 @@ module scarab_rast_tb import bench_pkg::*; ();
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "shapes";
     end
+    test_mode = test_name == "scan";
+    scan_en = 0;
+    test_req = 0;
+    test_write = 0;
+    test_addr = '0;
+    test_wdata = '0;
+    test_edges = 0;
+    test_output_changes = 0;
+    test_reads = 0;
+    test_timed_reads = 0;
+    test_reference_edges = 0;
+    test_requests = 0;
+    test_capture_phase = 0;
+    test_request_timed = 0;
+    test_last_in_capture = 0;
+    test_scan_en_next = 0;
+    test_request_edge = 0;
     if (!$value$plusargs("case=%s", case_path)) begin
       case_path = {"tests/cases/", test_name, ".txt"};
     end
@@ -1182,9 +1445,15 @@ module scarab_rast_tb import bench_pkg::*; ();
     end
     $display("test %s, case %s, seed %0d, clk period %0.3f ns", test_name, case_path, run_seed, period_ns);
 
-    // both resets at their minimum length, from whatever state the simulator starts in
+    // both resets at their minimum length, from whatever state the simulator starts in; test
+    // mode gives them with clk stopped
     #1;
-    both_resets(RESET_MIN_NS);
+    if (test_mode) begin
+      clk = 0;
+      test_resets(RESET_MIN_NS);
+    end else begin
+      both_resets(RESET_MIN_NS);
+    end
 
     play();
     $fclose(case_file);

@@ -81,6 +81,36 @@ def arcs():
     after_flush(108, 109, "next_block")
     after_flush(116, 118, "two_blocks_on")
     case.emit("~ next_block 4 two_blocks_on")
+
+    # one slice alone, held to equal cycles. With pixels in two slices, as above, runs of one kind
+    # differ by a cycle through the timing of the two write-backs in the flush, which is left open.
+    # A rectangle one block on starts at the first one's undrawn third lane, one two blocks on two
+    # pixels past it, and neither may wait at L1. Beats come in every cycle here
+    def in_slice(number, row, slice_number):
+        x0 = 8 * number + 2 * slice_number
+        return rect(x0 + 0.0625, row + 0.0625, x0 + 1.9375, row + 0.9375, 255, colour(rng))
+
+    def one_slice(first, second, slice_number, label):
+        case.draw(in_slice(first, 1500, slice_number))
+        case.idle()
+        case.emit("T")
+        case.draw(in_slice(second, 1500, slice_number))
+        case.write(0x00, 3)
+        marker_beats, addr = marker(0, 1600, next(markers), 1, colour(rng))
+        case.draw(marker_beats)
+        case.emit(f"A {addr:06x} 0 {label}")
+
+    case.source(0)
+    for slice_number in range(4):
+        past = f"two_blocks_on_in_slice{slice_number}"
+        following = f"next_block_in_slice{slice_number}"
+        one_slice(100, 102, slice_number, past)
+        one_slice(100, 101, slice_number, following)
+        case.emit(f"~ {following} 0 {past}")
+        one_slice(109, 110, slice_number, following)
+        case.emit(f"~ {following} 0 {past}")
+        one_slice(116, 118, slice_number, past)
+        case.emit(f"~ {following} 0 {past}")
     case.finish()
 
 
