@@ -11,7 +11,8 @@ synthesis (edge setup on one multiplier, the distributor's fixed point, the
 shared band stage of fill and evict, the scan_out gating and the register
 port's reset handling) were reviewed again, and A1 to A4 are the cases found
 there. Each of those was worked by hand and shown in a simulation of the RTL
-units concerned.
+units concerned. The closure runs of the top after RTL freeze (T10 to T13)
+gave C1 to C5, each found in a sign-off report, a flow report or a mutant run.
 
 The covering runs are these:
 
@@ -237,11 +238,13 @@ say so.
        shift at E + 2, 16 ns after E, so its first unload bit would have to
        be at ``scan_out`` at E itself.
      - serious
-     - The integration notes keep ``clk`` stopped at least 24 ns after E,
-       and the path from E to ``scan_out`` is timed in capture mode within one
-       core period.
-     - capture-mode timing of the slice (S9) and of the top (T6) in their
-       sign-off runs
+     - The integration notes keep ``clk`` stopped at least 24 ns after E.
+       The path from E to ``scan_out`` is timed in capture mode within one
+       core period in the slice. At the top, where capture mode holds
+       ``scan_out`` constant (C2), shift mode bounds slice0's chain tails to
+       ``scan_out`` by 32 ns less the output budget.
+     - capture-mode timing of the slice (S9) and shift-mode timing of the top
+       (T12) in their sign-off runs
    * - A3
      - A core reset asserted 70 to 100 ns after the core performed a write
        cleared the write, and ``reg_ack`` still rose during the reset from a
@@ -261,3 +264,69 @@ say so.
        Specification states the setup time and the seed time of about 25
        cycles a span.
      - the Specification, section Edge setup
+   * - C1
+     - The worst setup path of the routed top at the slow corner (+0.023 ns
+       in sign-off, T10 and T11) ran from a slice port's band stage, about
+       1.8 mm across the die through an or4 driving 150 fF, into the enable
+       of fill_evict's unit clock gate, whose clock pin sits early in the
+       tree.
+     - serious
+     - The unit's idle flag reaches the gate through a register on the top
+       clock. The unit leaves idle only on an edge that took a slice request,
+       so the registered term covers every busy cycle after the first, and
+       the slices' requests still open the gate in their own cycle (RTL
+       commit d38f161).
+     - the assertion ``fill_evict_edge_kept`` in every bench run, which holds
+       the gate open in every cycle of the unit's earlier combinational need
+       and failed on a copy without the request terms and on one whose
+       register resets closed; the top's sign-off setup in T12 (+0.208 ns)
+   * - C2
+     - In capture the top's ``scan_out`` followed the chain tails through a
+       gate that only ``test_mode`` closed, so capture mode needed an output
+       budget that the specification gives the scan ports in shift only.
+     - serious
+     - Each group's ``scan_out`` gate opens on ``scan_en`` or the group's
+       scan-enable copy, both held low in capture and functional mode, so
+       ``scan_out`` is constant there. ``scan_en`` alone would close it
+       after slice0's last shift while later groups are still read.
+     - the top's scan shift simulation, which reads every chain before each
+       shift and after the last and asserts that each copy rises while
+       ``scan_en`` is high and falls after its group's last read (it fails on
+       a netlist that feeds slice0's copy to the top group's gate); the
+       floorplan check of the gate and its planted cases; the sdc check of
+       the early and whole sign-off runs
+   * - C3
+     - The flow repaired the routed design on wires about 11% lighter than
+       sign-off's slow corner and kept a uniform 0.3 ns for it, so the top
+       read up to 431 ps better than sign-off and the slice up to 145 ps
+       worse.
+     - serious
+     - The routed stages read the extraction at sign-off's capacitance scale
+       for each corner, and the ECO stage repairs on it. The router's timer
+       still reads sign-off's own parasitics 2 to 213 ps worse than
+       sign-off's timer, so the flow stays pessimistic.
+     - runs/parasitic_correlation.rst, the worst ten endpoints of each mode
+       on T10's and T12's layouts
+   * - C4
+     - A mutant that holds an L1 group on a false conflict with an invalid
+       B6 lane survived, since the arcs run allowed a few cycles of slack
+       between runs that draw into two slices at once.
+     - minor
+     - None in the design. A group waits at L1 only for a conflict with a
+       valid lane, a miss or a line move, so equal block sequences in one
+       slice must take equal cycles.
+     - ``+test=arcs``, whose per-slice block sequences compare cycle counts
+       with no slack
+   * - C5
+     - The verdict of the top's control mutant 100 differed between sign-off
+       runs (survivor, equivalent, caught). Its equivalence proof ran past
+       the sign-off command's 20 s limit in some runs, and one run read a
+       case file changed after its bench had been compiled.
+     - minor
+     - The mutant cannot change an output: an induction proof of
+       ``scan_enable[4] == scan_enable[3] || ring[3]`` on clock_control,
+       run outside the repository, makes its update equal the original's.
+       Runs start from a clean checkout. The draw after commit d38f161
+       replaces it, and both mutant runs of that draw proved it equivalent.
+     - the two mutant runs of the top at commit 9994545 and the whole
+       sign-off run of T13
