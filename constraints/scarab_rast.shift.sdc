@@ -107,6 +107,11 @@ set copies [get_cells -of_objects [get_pins -of_objects [get_nets {u_clock_contr
 set_max_delay 40.0 -from [get_ports scan_en] -to $scan_out_ports
 set_max_delay 40.0 -from $copies -to $scan_out_ports
 
+# For the same reason no read can see these paths hold, so their hold checks are dropped. Held, they would tie
+# the slice groups' scan ports to clk's mean arrival, 1.5 ns after the slices' clock pins.
+set_false_path -hold -from [get_ports scan_en] -to $scan_out_ports
+set_false_path -hold -from $copies -to $scan_out_ports
+
 
 # primitive stream and memory port, on the top group's registers in this mode
 set_input_delay {*}$top -max 2.9 [get_ports {prim_valid prim_data[*]}]
