@@ -460,10 +460,12 @@ signoff:
 	echo "every step passed; logs in $$logs"
 
 # what CI runs at every landing: the locked limits, the bench, the own checks' tests, the flow at full size
-# through detailed routing at both levels, the early sign-off of each level on its placed DEF (or its netlist
+# through detailed routing and the ECO stage at both levels, the early sign-off of each level on its placed DEF (or its netlist
 # where it is not placed), the floorplan and scan targets, router markers and negative slack of each routed
 # level unless signoff/pending lists them, and the slice's ir sources against its floorplan. Every step runs,
 # and the target fails at the end if any did.
+# the checks that need no layout run beside the flow, the sign-off command on four jobs
+CI_SIGNOFF_JOBS := 4
 raster_slice_CI_ROUTE := yes
 scarab_rast_CI_ROUTE := yes
 raster_slice_CHECK_LEFS :=
@@ -484,22 +486,27 @@ ci_level = \
   fi;
 
 ci:
-	@failed=""; \
+	@failed=""; mkdir -p $(BUILD); \
 	run() { echo "== $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
-	for level in $(LEVELS); do run signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants; done; \
-	run $(MAKE) model-test; \
-	run $(MAKE) formal; \
-	run $(MAKE) four-state; \
-	run $(MAKE) pipeline-asserts; \
-	run $(MAKE) pipeline-asserts-test; \
-	run bash scripts/test_check_floorplan.sh; \
-	run bash scripts/test_check_route.sh; \
-	run $(MAKE) timing-checks-test; \
+	( failed=""; \
+	  for level in $(LEVELS); do run signoff run -j $(CI_SIGNOFF_JOBS) signoff/$$level.toml --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff_ci/$$level; done; \
+	  run $(MAKE) model-test; \
+	  run $(MAKE) formal; \
+	  run $(MAKE) four-state; \
+	  run $(MAKE) pipeline-asserts; \
+	  run $(MAKE) pipeline-asserts-test; \
+	  run bash scripts/test_check_floorplan.sh; \
+	  run bash scripts/test_check_route.sh; \
+	  run $(MAKE) timing-checks-test; \
+	  if [ -n "$$failed" ]; then echo -e "failed:$$failed"; exit 1; fi ) > $(BUILD)/ci_checks.log 2>&1 & checks=$$!; \
 	$(foreach level,$(LEVELS),$(call ci_level,$(level))) \
 	run $(PYTHON) scripts/ir_sources.py --lef $(TECH_LEF) --check; \
 	if [ -f $(SLICE)/final.odb ]; then run $(MAKE) slice-scan-shift; fi; \
 	for level in $(LEVELS); do run $(MAKE) $$level-equiv; done; \
 	run $(MAKE) equiv-test; \
+	wait $$checks || failed="$$failed\n  the checks lane"; \
+	echo "== the checks lane, beside the flow:"; cat $(BUILD)/ci_checks.log; \
 	if [ -n "$$failed" ]; then echo -e "failed:$$failed"; exit 1; fi
 
 clean:
