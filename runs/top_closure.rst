@@ -1,0 +1,164 @@
+=============
+Top closure
+=============
+
+Runs T10 and T11 left the top at SIGNOFF OPEN on three items: its size
+against a limit that rested on the first estimate, the capture-mode budget
+of ``scan_out``, and the mutant score (24 of 30). Setup at the slow corner
+was +0.023 ns in sign-off. The runs below close them by class.
+
+Size
+====
+
+The limits were locked again at RTL freeze. The top's cell limit is now
+169,000, twice the corrected estimate of 84,500, and both outlines joined the
+limits as goals (at most 7,000,000 um2 for the die and 1,134,636 um2 for the
+slice). The size check passed at once on the synthesized top of T10 (82,315
+cells outside the slices, buffers and ties aside), and the size row left
+signoff/pending (commit f200397).
+
+Setup into fill_evict's unit gate
+=================================
+
+Sign-off's worst setup path in func and capture at the slow corner (T11)::
+
+  Startpoint: u_fill_evict.g_slice[0].u_port.entry_valid
+  Endpoint:   u_clock_control.g_unit_gate[3].u_gate (enable)
+  slack (MET) 0.023
+
+The idle flag of fill_evict gathers every slice port's band stage. From
+slice0's band the path crossed about 1.8 mm of the die through an or4 that
+drove 150 fF, and it ended at a gate whose clock pin sits early in the tree.
+The flow's own extraction read +0.255 ns there, 11% lighter wires than
+sign-off's slow corner, so its uniform margin of 0.3 ns did not catch it.
+
+Two changes followed. The idle term reaches the gate through a register on
+the top clock, while the slices' requests still open the gate in their own
+cycle (commit d38f161, review row C1). The routed stages now read the
+extraction at sign-off's capacitance scale for each corner, an ECO stage on
+the routed database repairs what remains, and the top's routed repair keeps
+0.1 ns (commit f9f65b3, runs/parasitic_correlation.rst, review row C3).
+
+scan_out in capture
+===================
+
+Each group's ``scan_out`` gate now opens on ``scan_en`` or the group's
+scan-enable copy, so ``scan_out`` is constant in capture and functional mode
+and capture mode needs no budget for it (commit 6ac7dd5, review row C2). Shift
+mode bounds the new paths to one group period and slice0's first unload bit
+to 32 ns. The early sign-off run on the placed top passed sdc in every mode,
+and both capture-mode rows left signoff/pending.
+
+Run T12, routed trial at 6ac7dd5
+================================
+
+Both levels were built from 6ac7dd5's flow to GDS. The slice's ECO stage found
+nothing failing and left the database unchanged. The top's flow read:
+
+.. list-table:: T12 top, the flow's slow corner on sign-off's scale
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ns)
+     - Hold (ns)
+     - Cells
+     - Rows used
+   * - Detailed placement (estimates)
+     - +0.206
+     -
+     - 95,248
+     - 78.9%
+   * - Clock tree (estimates)
+     - +0.170
+     -
+     - 97,459
+     - 80.5%
+   * - Global route, before and after repair
+     - +0.076, +0.170
+     - +0.032
+     - 100,858
+     - 81.9%
+   * - Detailed route, extracted at sign-off's scale
+     - +0.117
+     - +0.057
+     - 101,379
+     - 82.1%
+   * - ECO stage
+     - nothing failing, unchanged
+     -
+     -
+     -
+
+Hold buffers came to 918 cells (0.57% of the standard-cell area). A part of
+the sign-off command was then run on the layout: electrical, parasitics,
+corners, slack, exceptions, clocks and constrained passed, and sdc failed.
+
+.. list-table:: Sign-off setup and hold, before and after
+   :header-rows: 1
+
+   * - Mode, corner
+     - T11 (T10 layout)
+     - T12
+   * - func and capture setup, slow
+     - +0.023
+     - +0.208
+   * - shift setup, slow
+     - +0.420
+     - +0.271
+   * - hold, fast (every mode)
+     - +0.070
+     - +0.067
+
+The worst setup path in func and capture now runs from the core reset
+synchronizer to the slice walkers' registers. The sdc failure read::
+
+  fail input_delay/shift: scan_in[4], scan_in[5], scan_in[6]: [-1.545, 14.45] ns
+    against the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 16)
+
+and the same for the other three slices' scan inputs. The shift constraints
+had bounded the new enable paths into ``scan_out`` by set_max_delay, which
+left their hold checks in place. Those hold paths run from ``clk`` (the
+scan-enable copies and ``scan_en``) to the slice groups' ``scan_out`` bits,
+so sign-off measured the slice groups' scan ports against ``clk``'s mean
+arrival at the registers, about 1.5 ns after the slices' clock pins. No read
+can see those paths, for the reason that bounds them, so their hold checks
+are dropped (commit 9ecba79). A layout session on T12's database showed the
+exceptions matching and no hold path left through the gates' enables.
+
+Mutants
+=======
+
+The bench gained a test-mode session, reset outputs checked before the first
+edge after each reset falls, and per-slice block sequences in the arcs run
+(commit 9994545, review rows C4 and C5). Two runs of the top's bench and
+mutant checks at that commit gave 26 of 30 and 20 of 20 in control logic,
+with the same verdicts apart from one control mutant caught in one run and
+stopped as hung in the other. The mutant row left signoff/pending.
+
+.. list-table:: Top mutants, survivors
+   :header-rows: 1
+
+   * - Mutant
+     - T10, T11
+     - Commit 9994545
+   * - 0, 6, 16
+     - survived
+     - survived (unreachable or the same outcome at the ports)
+   * - 9
+     - survived
+     - survived: the field it leaves unreset travels only with its valid low
+   * - 17
+     - survived
+     - caught by the test-mode session
+   * - 27
+     - survived
+     - no longer drawn after d38f161
+   * - 11
+     - caught
+     - caught by the per-slice block sequences (with d38f161 the old
+       cycle bound no longer caught it)
+
+Mutant 17 is caught only by the test-mode session, which stands in the
+sign-off configuration as an extra bench. The sign-off command counts an
+extra bench in its checks but not at a release, where the design's own bench
+gives 25 of 30.
