@@ -156,11 +156,31 @@ the top. The records give cause, fix and the report lines.
      - as T10
      - 0
      - as T10
-
+   * - T12
+     - 6ac7dd5
+     - both levels to GDS with the ECO stage and corner-scaled parasitics; top sign-off in part: slack, electrical, clocks, constrained, exceptions passed, sdc failed on the slice groups' scan inputs (fixed at 9ecba79)
+     - +0.208 (sign-off), +0.117 (flow)
+     - 0
+     - +0.067
+     - not recorded
+     - 0
+     - 101,379 cells, 82.1%
+   * - T13
+     - 9ecba79
+     - make signoff from a clean checkout: slice SIGNOFF PASS; top 27 checks passed, DRC unfinished when recorded, goals must fail (cached span 100.1 against 100)
+     - +0.176 (sign-off), +0.104 (flow)
+     - 0
+     - +0.073
+     - not recorded
+     - 0
+     - 100,371 cells, 82.0%
 The RTL is frozen from commit b1abe70 on. Runs S9 and T5 onwards are on
-the frozen RTL, except T5, which is on the RTL of 905e605.
+the frozen RTL, except T5, which is on the RTL of 905e605, and T12 and T13,
+which are on the RTL of d38f161.
 
 Records: slice_first_layout.rst (S1 to S7), slice_refit.rst (S8, and S9 in
 the runs table), top_first_synthesis.rst (T1, T2 and the geometry rework),
-top_placement.rst (T3, T4), top_routed.rst (T5, T6, T8, T9, T10, T11). runs/signoff.csv
-holds the figures of the recorded sign-off runs, the slice's from S9 (T10 and T11 recorded the same) and the top's from T10 (T11 recorded the same).
+top_placement.rst (T3, T4), top_routed.rst (T5, T6, T8, T9, T10, T11),
+top_closure.rst (T12, T13) and parasitic_correlation.rst (the flow's slack
+against sign-off's on the layouts of T10 and T12). runs/signoff.csv
+holds the figures of the recorded sign-off runs, the slice's from T13 and the top's from T10 (T11 recorded the same); the top's run of T13 had not recorded when this table was written.

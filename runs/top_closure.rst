@@ -162,3 +162,60 @@ Mutant 17 is caught only by the test-mode session, which stands in the
 sign-off configuration as an extra bench. The sign-off command counts an
 extra bench in its checks but not at a release, where the design's own bench
 gives 25 of 30.
+
+Run T13, make signoff at 9ecba79
+================================
+
+``make signoff`` ran from a clean checkout of 9ecba79: both levels to GDS
+through the ECO stage, the sign-off command whole on each, and the own
+checks. The slice's ECO stage and the top's found nothing failing (flow setup
++0.212 and +0.104 ns at slow) and left the databases unchanged. The top was
+routed at 82.0% of its rows with 100,371 cells and 830 hold buffers (0.52% of
+the standard-cell area), with no router violation.
+
+The slice gives SIGNOFF PASS (29 checks passed). The top gives
+no verdict within this record: when it was written, its whole run had
+passed 27 checks (LVS, slack, sdc, electrical, IR, gatesim, equiv, rtl and
+mutants among them) with DRC still running. Its goal check must fail on the
+cached-span figure below, which now stands in signoff/pending, so the top is
+not signed off. The full-die IR check and the power checks' own test of the
+run had not finished either; the other own checks passed.
+
+.. list-table:: Top sign-off, T11 against T13
+   :header-rows: 1
+
+   * - Figure
+     - T11 (T10 layout)
+     - T13
+   * - setup, func and capture, slow (ns)
+     - +0.023
+     - +0.176
+   * - setup, shift, slow (ns)
+     - +0.420
+     - +0.410
+   * - hold, fast (ns)
+     - +0.070
+     - +0.073
+   * - mutants, all and control
+     - 24 of 30, 19 of 20
+     - 26 of 30, 20 of 20
+   * - cached-span cycles (goal at most 100)
+     - 100
+     - 100.1
+   * - open or failed items
+     - size, sdc, mutants
+     - goals (bench_span_cycles); DRC not finished
+
+The worst setup path at slow runs from the core reset synchronizer to the
+span distributor's slice walkers across the die, so the reset's recovery now
+limits the margin. The own flat timing on the flow's corner-scaled wires
+reads the top at +0.104 ns setup and +0.044 ns hold, and the slice at
++0.212 and +0.054 ns.
+
+The cached-span figure rose from 100.0 to 100.1 cycles with the registered
+gate enable. fill_evict's gate now stays open for one edge after the unit
+falls idle, and the band's slot phase, a count of the unit's own clock
+edges, advances on that edge, which moves the slices' slots against their
+traffic. A copy whose phase held on such edges broke the band port's
+own_slot_free assertion in the bench, since the ports act on the slot phase at
+every edge, so it was not kept. The figure stays open with this cause.
