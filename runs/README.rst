@@ -167,7 +167,7 @@ the top. The records give cause, fix and the report lines.
      - 101,379 cells, 82.1%
    * - T13
      - 9ecba79
-     - make signoff from a clean checkout: slice SIGNOFF PASS; top 27 checks passed, DRC unfinished when recorded, goals must fail (cached span 100.1 against 100)
+     - make signoff from a clean checkout: slice SIGNOFF PASS; top SIGNOFF FAIL, 29 checks passed, goals failed (cached span 100.1 against 100)
      - +0.176 (sign-off), +0.104 (flow)
      - 0
      - +0.073
@@ -183,4 +183,4 @@ the runs table), top_first_synthesis.rst (T1, T2 and the geometry rework),
 top_placement.rst (T3, T4), top_routed.rst (T5, T6, T8, T9, T10, T11),
 top_closure.rst (T12, T13) and parasitic_correlation.rst (the flow's slack
 against sign-off's on the layouts of T10 and T12). runs/signoff.csv
-holds the figures of the recorded sign-off runs, the slice's from T13 and the top's from T10 (T11 recorded the same); the top's run of T13 had not recorded when this table was written.
+holds the figures of the recorded sign-off runs, both levels' from T13.

@@ -174,11 +174,13 @@ routed at 82.0% of its rows with 100,371 cells and 830 hold buffers (0.52% of
 the standard-cell area), with no router violation.
 
 The slice gives SIGNOFF PASS (29 checks passed). The top gives
-no verdict within this record: when it was written, its whole run had
-passed 27 checks (LVS, slack, sdc, electrical, IR, gatesim, equiv, rtl and
-mutants among them) with DRC still running. Its goal check must fail on the
-cached-span figure below, which now stands in signoff/pending, so the top is
-not signed off. The full-die IR check and the power checks' own test of the
+SIGNOFF FAIL with 29 checks passed, DRC (done 144 minutes into the run)
+and LVS among them, and one failed::
+
+  FAIL  goals        1 of 2 items passed, 0 s
+          fail bench_span_cycles: 100.1 (at most 100)
+
+The figure now stands in signoff/pending, so the top is not signed off. The full-die IR check and the power checks' own test of the
 run had not finished either; the other own checks passed.
 
 .. list-table:: Top sign-off, T11 against T13
@@ -204,7 +206,7 @@ run had not finished either; the other own checks passed.
      - 100.1
    * - open or failed items
      - size, sdc, mutants
-     - goals (bench_span_cycles); DRC not finished
+     - goals (bench_span_cycles)
 
 The worst setup path at slow runs from the core reset synchronizer to the
 span distributor's slice walkers across the die, so the reset's recovery now

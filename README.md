@@ -19,7 +19,7 @@ registers above them. The routed slice of run S9 (909.6 x 1,247.4 um) is in
 **Status: not signed off.** Run T13 is `make signoff` from a clean checkout
 of commit 9ecba79. It rebuilt both levels to GDS, through the new ECO stage,
 and ran the sign-off command whole on each. The raster slice gives SIGNOFF
-PASS. The top's whole run had passed 27 checks when this README was written, LVS, slack, sdc, electrical, IR, gatesim, equiv, rtl and mutants among them, with DRC still running. It cannot give SIGNOFF PASS: its goal check must fail, because the bench's cached-span figure reads 100.1 cycles against the goal of 100 since the registered gate enable (signoff/pending, runs/top_closure.rst). The own checks of the same run passed where they finished: scan shift simulations of both levels, equivalence, the four-state checks, flat timing, group skew and stagger, clock slew, hold-buffer share, the sequencer proof, the pipeline assertions, idle power and each level's shift-workload drop; the full-die IR check and the power checks' own test were still running. The summary
+PASS. The top gives SIGNOFF FAIL with 29 checks passed, DRC, LVS, slack, sdc, electrical, IR, gatesim, equiv, rtl and mutants among them, and one failed: its goal on the sustained workload, since the bench's cached-span figure reads 100.1 cycles against the goal of 100 after the registered gate enable. That item now stands in signoff/pending (runs/top_closure.rst). The own checks of the same run passed where they finished: scan shift simulations of both levels, equivalence, the four-state checks, flat timing, group skew and stagger, clock slew, hold-buffer share, the sequencer proof, the pipeline assertions, idle power and each level's shift-workload drop; the full-die IR check and the power checks' own test were still running. The summary
 lines of both levels' runs are in [runs/signoff_T13.txt](runs/signoff_T13.txt),
 and the closure runs in [runs/top_closure.rst](runs/top_closure.rst).
 
@@ -50,7 +50,7 @@ command's own, and "own check" marks the project's scripts.
 | Sustained workload, cycles per cached 1,200-pixel span, at most 100 | 100.1 (bench; no goal at the slice) | 100.1 (bench; open against the goal of 100) |
 | Static IR drop, shares 0.64% (slice) and 0.96% (top) | passed (sign-off); shift workload 0.069% (own check) | passed (sign-off); shift workload 0.858% (own check) |
 | Full-die IR with both grids, at most 1.6% | | peak 0.610%, shift 0.761% (own check, T10; not finished in T13) |
-| Router DRC, DRC deck, antennas, LVS | clean (sign-off) | router clean, antennas and LVS clean (sign-off); DRC deck unfinished in T13 (clean in T10) |
+| Router DRC, DRC deck, antennas, LVS | clean (sign-off) | clean (sign-off) |
 | Equivalence of the last netlist with the RTL | proved (sign-off; own job) | proved (sign-off; own job) |
 
 The sustained workload run also gives 2,334 cycles per 1,200-pixel span on
@@ -91,8 +91,8 @@ Closed:
 
 Open:
 
-- The top is not signed off. Its goal on the sustained workload fails at 100.1 cycles per cached span against 100. fill_evict's gate now stays open one edge after the unit falls idle, and the band's slot phase advances on that edge. A copy that held the phase there broke the band port's own_slot_free assertion, so it was not kept.
-- T13's top DRC and the full-die IR check had not finished when the work landed; their last results are T10's.
+- The top is not signed off (SIGNOFF FAIL in T13 on goals alone). Its goal on the sustained workload fails at 100.1 cycles per cached span against 100. fill_evict's gate now stays open one edge after the unit falls idle, and the band's slot phase advances on that edge. A copy that held the phase there broke the band port's own_slot_free assertion, so it was not kept.
+- T13's full-die IR check and the power checks' own test had not finished when the work landed; their last results are T10's.
 - The flow's timer reads the routed wires 2 to 178 ps worse than sign-off's
   on the worst endpoints, and placement and clock-tree repair still time on
   unscaled estimates, so correlation within 20 ps is not reached
