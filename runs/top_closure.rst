@@ -221,3 +221,54 @@ edges, advances on that edge, which moves the slices' slots against their
 traffic. A copy whose phase held on such edges broke the band port's
 own_slot_free assertion in the bench, since the ports act on the slot phase at
 every edge, so it was not kept. The figure stays open with this cause.
+
+Cached-span cycles after the registered gate enable
+===================================================
+
+Reason for the RTL change: sign-off's goals check failed in T13 on
+``bench_span_cycles`` (100.1 against at most 100), and the bench's workload
+run gave 100.0 cycles and 2,324 first-touch cycles before commit d38f161,
+100.1 and 2,334.2 after it.
+
+Since d38f161, fill_evict's clock gate takes the unit's idle term through a
+register, so the unit's clock passes one more edge after the unit falls
+idle. Three registers of the unit count or follow the unit's edges even when
+it is idle: the band's slot phase, the ports' readies, which follow the
+phase, and the turn in which a waiting fill request is checked again. Each
+advanced once more on that edge, so after every idle stretch the slices'
+slots stood one cycle later against their traffic than with the gate closed
+on time. The one change tried in T13, the phase held on such edges, broke the
+band port's ``own_slot_free`` assertion, since the readies still followed the
+phase at every edge and so rose twice for one slot.
+
+The fix holds all three on the edges that the earlier combinational enable
+would have blocked: the unit idle, no slice request, and the read port open.
+Then the readies keep following the phase, and nothing else in the unit
+changes on such an edge but data registers that no valid qualifies. The hold
+term is a data enable on twelve registers, the phase, the turn and the two
+readies of each port, timed at their own clock pins rather than at the
+gate's early one.
+
+.. list-table:: Bench workload run, before and after
+   :header-rows: 1
+
+   * - Figure
+     - before d38f161 (T11)
+     - T13
+     - with the hold
+   * - cached-span cycles (goal at most 100)
+     - 100
+     - 100.1
+     - 100.0
+   * - first-touch span cycles
+     - 2,324
+     - 2,334.2
+     - 2,324.0
+   * - workload cycles
+     - not recorded
+     - 87,022
+     - 86,911
+
+The figures with the hold come from the sign-off command's bench check of
+the top at the fix, which passed all 15 runs; the gate's assertion stayed
+silent in all of them.

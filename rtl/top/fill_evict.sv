@@ -37,13 +37,21 @@ module fill_evict import raster_pkg::*; (
   localparam int WRITE_DEPTH = 4;
   localparam int LINE_ID_W = 2 + ROW_W + LINE_W;
 
-  // slot phase of the band; slices 0 and 2 enter on even phases, 1 and 3 on odd ones
+  // slot phase of the band; slices 0 and 2 enter on even phases, 1 and 3 on odd ones.
+  // The unit's clock gate takes its idle term through a register, so the clock passes one more edge
+  // after the unit falls idle. On such an edge (the unit idle, no slice request and the read port
+  // open) the phase, the ports' readies and the check turn hold, so the slots keep the alignment
+  // that a gate closed on that edge would have left; nothing else in the unit changes on it but
+  // data that no valid qualifies
   logic [1:0] phase;
+  logic       edge_live;
+
+  assign edge_live = ~(fill_evict_idle & ~(|fill_req_valid) & ~(|evict_valid) & mem_rd_data_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
-    end else begin
+    end else if (edge_live) begin
       phase <= phase + 2'd1;
     end
   end
@@ -90,6 +98,7 @@ module fill_evict import raster_pkg::*; (
       .evict_word     (evict_word[s]),
       .evict_data     (evict_data[s]),
       .slot_next      (phase == 2'(2 * s + 2)),
+      .edge_live      (edge_live),
       .evict_room     (evict_room),
       .new_line_ready (new_line_ready[s]),
       .up_valid       (chain_valid[s]),
@@ -422,7 +431,9 @@ module fill_evict import raster_pkg::*; (
     end else begin
       fresh <= arrive_request;
       fresh_slice <= chain_slice[SLICES];
-      check_turn <= check_turn + 2'd1;
+      if (edge_live) begin
+        check_turn <= check_turn + 2'd1;
+      end
       if (pending[check_slice] & ~check_hit) begin
         pending_clear[check_slice] <= 1'b1;
       end

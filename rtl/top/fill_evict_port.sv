@@ -16,6 +16,7 @@ module fill_evict_port import raster_pkg::*; #(
   input  logic [63:0]       evict_data,
   // band side
   input  logic              slot_next,
+  input  logic              edge_live,
   input  logic              evict_room,
   output logic              new_line_ready,
   input  logic              up_valid,
@@ -48,15 +49,18 @@ module fill_evict_port import raster_pkg::*; #(
   assign insert = evict_accept | request_accept;
   assign new_line_ready = evict_ready & (evict_count == 2'd0);
 
-  // ready only in this slice's slot; the first word of a line also needs room in the evict buffer
+  // ready only in this slice's slot; the first word of a line also needs room in the evict buffer.
+  // The readies follow the slot phase, so they hold on the edges on which the phase holds (edge_live low)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       evict_ready <= 1'b0;
       fill_req_ready <= 1'b0;
       evict_count <= '0;
     end else begin
-      evict_ready <= slot_next & ((evict_count != 2'd0) | evict_room);
-      fill_req_ready <= slot_next;
+      if (edge_live) begin
+        evict_ready <= slot_next & ((evict_count != 2'd0) | evict_room);
+        fill_req_ready <= slot_next;
+      end
       if (evict_accept) begin
         evict_count <= evict_count + 2'd1;
       end
