@@ -5,12 +5,19 @@
 # one-group assertion, which would catch it first, so that the common capture rule is seen to fail
 set -u
 cd "$(dirname "$0")"
-out=../../build/formal
-mkdir -p $out
+# the build folder is make's BUILD (relative to the repository's root), build/ by default
+build=${BUILD:-build}
+case $build in /*) ;; *) build=../../$build ;; esac
+mkdir -p $build/formal
+out=$(cd $build/formal && pwd)
+here=$(pwd)
+# the proof's configuration with every path absolute and PLANTED set to this folder
+sed -e "s|^\.\./\.\./|$here/../../|; s| \.\./\.\./| $here/../../|; s|PLANTED/|$out/|; s|^clock_control_props.sv$|$here/clock_control_props.sv|" \
+  clock_control.sby >$out/clock_control.sby
 
 plant() {
-  sed "$1" ../../rtl/top/clock_control.sv >"$2"
-  if cmp -s ../../rtl/top/clock_control.sv "$2"; then
+  sed "$1" $here/../../rtl/top/clock_control.sv >"$2"
+  if cmp -s $here/../../rtl/top/clock_control.sv "$2"; then
     echo "FAIL: the planted fault in $2 matched nothing in clock_control"
     exit 1
   fi
@@ -22,11 +29,11 @@ if grep -q "one_group_in_shift" $out/clock_control_early_capture.sv || grep -q "
   exit 1
 fi
 
-sby -f -d $out/prove clock_control.sby prove >$out/prove.log 2>&1
+sby -f -d $out/prove $out/clock_control.sby prove >$out/prove.log 2>&1
 prove=$?
-sby -f -d $out/bad clock_control.sby bad >$out/bad.log 2>&1
+sby -f -d $out/bad $out/clock_control.sby bad >$out/bad.log 2>&1
 bad=$?
-sby -f -d $out/early_capture clock_control.sby early_capture >$out/early_capture.log 2>&1
+sby -f -d $out/early_capture $out/clock_control.sby early_capture >$out/early_capture.log 2>&1
 early=$?
 
 grep -h "summary\|DONE" $out/prove.log $out/bad.log $out/early_capture.log | sed 's/^SBY [0-9:]* //'
