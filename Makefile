@@ -45,7 +45,7 @@ FLOW_COMMON := flow/common.tcl flow/settings/common.tcl flow/stamp.py tools/tool
   $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 
 .PHONY: all ci signoff synth units floorplan place views pictures congestion clean FORCE formal model model-test \
-  raster_slice-equiv scarab_rast-equiv slice-equiv top-equiv equiv equiv-test slice-scan-shift top-scan-shift scan-shift four-state four-state-netlist pipeline-asserts pipeline-asserts-test \
+  raster_slice-equiv scarab_rast-equiv slice-equiv top-equiv equiv equiv-test slice-scan-shift top-scan-shift scan-shift four-state four-state-netlist pipeline-asserts pipeline-asserts-test gate-enable-test \
   slice-units top-units slice-synth slice-floorplan slice-scan-swap slice-grid slice-global-place slice-stitch slice-place slice-clock-tree slice-global-route slice-route slice-eco slice-final slice-views slice-picture slice-congestion slice-ir-sources \
   top-synth top-floorplan top-scan-swap top-grid top-global-place top-stitch top-place top-picture top-floorplan-picture top-congestion top-clock-tree top-global-route top-route top-eco top-final top-routed-picture
 
@@ -199,9 +199,13 @@ pipeline-asserts:
 pipeline-asserts-test:
 	$(PYTHON) tests/assert/test_pipeline_assertions.py $(SIM_CELLS) --simulate "$(SIM_RUN)" $(PIPELINE_RUNS) --out $(SLICE)/pipeline_asserts_test
 
+# fill_evict's gate-enable assertion, seen to fail the bench on two planted faults in the enable
+gate-enable-test:
+	$(PYTHON) tests/assert/test_gate_enable.py $(SIM_CELLS) --simulate "$(SIM_RUN)" --out $(TOP)/gate_enable_test
+
 # the shift sequencer's proof, which the shift-mode multicycle on scan_en rests on
 formal:
-	bash tests/formal/run.sh
+	BUILD=$(BUILD) bash tests/formal/run.sh
 
 # the reference model's own test
 model-test:
@@ -496,6 +500,7 @@ ci:
 	  run $(MAKE) four-state; \
 	  run $(MAKE) pipeline-asserts; \
 	  run $(MAKE) pipeline-asserts-test; \
+	  run $(MAKE) gate-enable-test; \
 	  run bash scripts/test_check_floorplan.sh; \
 	  run bash scripts/test_check_route.sh; \
 	  run $(MAKE) timing-checks-test; \
