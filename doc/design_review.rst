@@ -11,8 +11,8 @@ synthesis (edge setup on one multiplier, the distributor's fixed point, the
 shared band stage of fill and evict, the scan_out gating and the register
 port's reset handling) were reviewed again, and A1 to A4 are the cases found
 there. Each of those was worked by hand and shown in a simulation of the RTL
-units concerned. The closure runs of the top after RTL freeze (T10 to T13)
-gave C1 to C5, each found in a sign-off report, a flow report or a mutant run.
+units concerned. The closure runs of the top after RTL freeze (T10 to T14)
+gave C1 to C6, each found in a sign-off report, a flow report or a mutant run.
 
 The covering runs are these:
 
@@ -277,9 +277,10 @@ say so.
        the slices' requests still open the gate in their own cycle (RTL
        commit d38f161).
      - the assertion ``fill_evict_edge_kept`` in every bench run, which holds
-       the gate open in every cycle of the unit's earlier combinational need
-       and failed on a copy without the request terms and on one whose
-       register resets closed; the top's sign-off setup in T12 (+0.208 ns)
+       the gate open in every cycle of the unit's earlier combinational need,
+       and ``make gate-enable-test``, in which it fails the bench on a copy
+       whose requests no longer open the gate and on one whose register
+       resets closed; the top's sign-off setup in T12 (+0.208 ns)
    * - C2
      - In capture the top's ``scan_out`` followed the chain tails through a
        gate that only ``test_mode`` closed, so capture mode needed an output
@@ -330,3 +331,18 @@ say so.
        replaces it, and both mutant runs of that draw proved it equivalent.
      - the two mutant runs of the top at commit 9994545 and the whole
        sign-off run of T13
+   * - C6
+     - With the registered gate enable of C1, fill_evict's clock passed one
+       more edge after the unit fell idle, and the band's slot phase, the
+       ports' readies and the check turn advanced on it, so the slices' slots
+       moved one cycle against their traffic after each idle stretch. The
+       cached-span figure rose from 100.0 to 100.1 cycles and failed the
+       top's goal in T13.
+     - serious
+     - The three hold on the edges that the earlier combinational enable
+       would have blocked (the unit idle, no slice request, the read port
+       open), so the unit's slots run as with the gate closed on time (RTL
+       commit b792ce6).
+     - ``+test=workload``, which gives 100.0 cached-span and 2,324.0
+       first-touch cycles again, and the goals check of the top's sign-off
+       run; ``own_slot_free`` in every bench run

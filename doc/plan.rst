@@ -418,8 +418,11 @@ The testbench's sustained workload times batches of spans over the same rows.
 A batch starts when its first header is taken and ends when the fill request
 for a marker line drawn behind it appears, and a batch of 2 spans is
 subtracted from one of 24 to cancel the fixed latency. The figures below come
-from the bench's workload run at commit b7e6f95, whose memory model answers
-reads after 8 to 12 cycles.
+from the bench's workload run in the sign-off run T14 at commit 5fca65d, whose
+memory model answers reads after 8 to 12 cycles. At commit b7e6f95 the same
+run gave 100.1 and 2,315 cycles; between commits d38f161 and b792ce6, while
+fill_evict's slots moved on the extra edge of its registered gate enable,
+100.1 and 2,334.2.
 
 .. list-table:: Throughput
    :header-rows: 1
@@ -430,10 +433,10 @@ reads after 8 to 12 cycles.
      - Measured
    * - filled 1,200-pixel span, ``LANES`` = 3
      - 100 cycles
-     - 100.1 cycles, a listed miss of 0.1 cycle
+     - 100.0 cycles
    * - first-touch 1,200-pixel span
      - at least 600 cycles
-     - 2,315 cycles
+     - 2,324 cycles
 
 
 Frame buffer and cache
@@ -865,6 +868,14 @@ while pixels, a fill word or ``flush_req`` are offered to it, while its
 reset and in test_mode every unit gate is open as well. The gates
 stand at the root so that idle power stays under the specification's 15
 percent of full load, at the cost of long gated trunks to the slices.
+
+``fill_evict``'s idle flag gathers the band stage of every slice, too far
+across the die for the gate's enable in one cycle, so its unit gate takes the
+idle term through a register on the top gate's output, and the slices'
+requests open the gate in their own cycle. Its clock therefore passes one
+more edge after the unit falls idle. On that edge the band's slot phase, the
+ports' readies and the turn of the fill-request check hold, so the slices'
+slots stand as they would with the gate closed on time.
 
 Shift groups
 ------------
