@@ -25,8 +25,12 @@ set failing [expr {[dict get $before setup] < $routed_setup_margin || [dict get 
   || [dict get $before slew] > 0 || [dict get $before capacitance] > 0}]
 if {!$failing} {
   puts "eco: nothing fails, database unchanged"
-  file copy -force [stage_file 5_2_detail_route odb] [stage_file 5_3_eco odb]
-  file copy -force [stage_file 5_2_detail_route def] [stage_file 5_3_eco def]
+  # file copy keeps the source's date, which is older than this stage's input stamp, so make would
+  # run the stage again at every call: the copies get the time they were written
+  foreach extension {odb def} {
+    file copy -force [stage_file 5_2_detail_route $extension] [stage_file 5_3_eco $extension]
+    file mtime [stage_file 5_3_eco $extension] [clock seconds]
+  }
   puts "eco: [expr {[clock seconds] - $started}] s"
   exit
 }
