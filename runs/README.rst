@@ -174,13 +174,33 @@ the top. The records give cause, fix and the report lines.
      - not recorded
      - 0
      - 100,371 cells, 82.0%
+   * - T14
+     - 5fca65d
+     - make signoff from a clean checkout, stopped with its machine during the top's DRC check: slice SIGNOFF PASS; at the top every check that ended passed; no verdict
+     - not used
+     -
+     -
+     -
+     -
+     - as T15
+   * - T15
+     - 2957201
+     - make signoff from a clean checkout: slice SIGNOFF PASS, top SIGNOFF PASS (30 checks), every own check passed
+     - +0.230 (sign-off), +0.124 (flow)
+     - 0
+     - +0.085
+     - not recorded
+     - 0
+     - 99,668 cells, 81.9%
 The RTL is frozen from commit b1abe70 on. Runs S9 and T5 onwards are on
-the frozen RTL, except T5, which is on the RTL of 905e605, and T12 and T13,
-which are on the RTL of d38f161.
+the frozen RTL, except T5, which is on the RTL of 905e605, T12 and T13,
+which are on the RTL of d38f161, and T14 and T15, which are on the RTL of
+b792ce6.
 
 Records: slice_first_layout.rst (S1 to S7), slice_refit.rst (S8, and S9 in
 the runs table), top_first_synthesis.rst (T1, T2 and the geometry rework),
 top_placement.rst (T3, T4), top_routed.rst (T5, T6, T8, T9, T10, T11),
-top_closure.rst (T12, T13) and parasitic_correlation.rst (the flow's slack
+top_closure.rst (T12 to T15) and parasitic_correlation.rst (the flow's slack
 against sign-off's on the layouts of T10 and T12). runs/signoff.csv
-holds the figures of the recorded sign-off runs, both levels' from T13.
+holds the figures of the recorded sign-off runs, both levels' from T15, and
+runs/signoff_T15.txt their summary lines.

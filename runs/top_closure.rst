@@ -272,3 +272,124 @@ gate's early one.
 The figures with the hold come from the sign-off command's bench check of
 the top at the fix, which passed all 15 runs; the gate's assertion stayed
 silent in all of them.
+
+Run T14, make signoff at 5fca65d (stopped)
+==========================================
+
+``make signoff`` ran from a clean checkout of 5fca65d, the first commit with
+the hold of fill_evict's slot phase, readies and check turn. Its machine
+stopped while the top's sign-off run was in its DRC check and the power lane
+in the top's workload simulation, so the run has no verdict and no figure of
+it is used here. Up to the stop it gave the slice SIGNOFF PASS, and at the
+top every check that had ended passed, the bench with 100 cycles per cached
+span and the mutants with 26 of 30 among them. Its layout was the one that
+T15 rebuilt: the top's final DEF of a routed trial at the same RTL was
+identical to T14's.
+
+Run T15, make signoff at 2957201
+================================
+
+``make signoff`` ran from a clean checkout of 2957201 (the RTL of b792ce6),
+with every step passing::
+
+  SIGNOFF PASS raster_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS scarab_rast: 30 passed; not applicable: frozen, rebuilt, faults, record
+  every step passed; logs in build/signoff_logs
+
+The top was routed at 81.89% of its rows with 99,668 cells, 848 hold buffers
+(0.52% of the standard-cell area) and no router violation. Its ECO stage made
+its first edits in a full run: the routed top had two slew misses, which it
+mended by one resize and two buffers, and the hold repair that followed
+added 30 hold buffers; the incremental route was clean, and the flow then read
+setup +0.124 and hold +0.075 ns. The slice's ECO stage found nothing failing.
+
+Sign-off's worst paths at the top (slow corner unless named)::
+
+  setup/func/slow_1p08V_125C     0.2296 ns  u_fill_evict.u_evict_high.u_macro/A_DOUT[2] to u_fill_evict.dout_data[34]$_DFF_PN0_/D
+  setup/shift/slow_1p08V_125C    0.78669 ns u_clock_control.scan_enable[4]$_DFFE_PN0P_/Q to u_prim_queue.word_data[16]$_DFF_PN0_/SCE
+  setup/capture/slow_1p08V_125C  0.2296 ns  (the path of func)
+  removal/func/slow_1p08V_125C   0.78136 ns u_clock_control.u_core_reset.synced$_DFF_PN0_/Q to u_span_distributor.g_slice[1].u_slice_walker.g_edge[2].value[22]$_DFFE_PN0P_/RESET_B
+  hold/func/fast_1p32V_m40C      0.084868 ns u_fill_evict.write_data[0]$_DFF_PN0_/Q to u_fill_evict.u_evict_low.u_macro/B_DIN[0]
+
+The margin in func and capture is now set by the read of an evict SRAM into
+fill_evict's output register, and no longer by the core reset's recovery
+across the die as in T13 (+0.176 ns); that recovery now reads +1.014 ns. The
+layout differs from T13's by the RTL of b792ce6 and by the ECO stage's
+edits, and which of them moved the recovery path was not traced. The hold
+margin is the write data into the same SRAMs at the fast corner.
+
+.. list-table:: Top sign-off, T13 against T15
+   :header-rows: 1
+
+   * - Figure
+     - T13
+     - T15
+   * - setup, func and capture, slow (ns)
+     - +0.176
+     - +0.230
+   * - setup, shift, slow (ns)
+     - +0.410
+     - +0.787
+   * - hold, fast (ns)
+     - +0.073
+     - +0.085
+   * - mutants, all and control
+     - 26 of 30, 20 of 20
+     - 26 of 30, 20 of 20
+   * - cached-span cycles (goal at most 100)
+     - 100.1
+     - 100
+   * - first-touch span cycles
+     - 2,334.2
+     - 2,324
+   * - synthesized cells
+     - 84,481
+     - 84,517
+   * - power at the workload (sign-off, mW)
+     - 220.7
+     - 220.5
+   * - verdict
+     - SIGNOFF FAIL (goals)
+     - SIGNOFF PASS
+
+The own checks of the run, all passed:
+
+.. list-table:: Own checks in T15
+   :header-rows: 1
+
+   * - Check
+     - Slice
+     - Top
+   * - scan shift simulation, captures of 1 to 3 edges
+     - 3 chains, 50,457 bits and edges
+     - 16 chains, 458,404 bits and edges
+   * - flat timing, worst setup and hold over all modes and both corners (ns)
+     - +0.212, +0.054
+     - +0.124, +0.044
+   * - skew within a group, worst (ns)
+     - 0.102
+     - 0.176 (top group, slow)
+   * - closest stagger between groups (ns)
+     -
+     - 7.779 (slice3 against top, slow)
+   * - hold buffers, share of the cell area
+     - 0.43%
+     - 0.52%
+   * - idle power, share of the workload's
+     - 0.0%
+     - 7.9%
+   * - shift workload's static drop, worst rail
+     - 0.069%
+     - 0.908%
+   * - full-die drop with both grids, peak and shift workloads
+     -
+     - 0.609%, 0.892%
+
+Equivalence, the four-state checks of the RTL and of the netlist, the
+clock-slew check, the sequencer proof, the pipeline assertions and the power
+checks' own test (11 passed) passed too. The whole run took 1 h 26 min.
+
+The ECO stage ran the slice's stage again at every make call after the flow,
+since its copy of the routed database kept that database's date, older than
+the stage's input stamp; in T15 the checks lane and the power lane both did
+so, and wrote the same content. The stage now dates its copies (dff04c6).
