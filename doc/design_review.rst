@@ -11,7 +11,7 @@ synthesis (edge setup on one multiplier, the distributor's fixed point, the
 shared band stage of fill and evict, the scan_out gating and the register
 port's reset handling) were reviewed again, and A1 to A4 are the cases found
 there. Each of those was worked by hand and shown in a simulation of the RTL
-units concerned. The closure runs of the top after RTL freeze (T10 to T14)
+units concerned. The closure runs of the top after RTL freeze (T10 to T15)
 gave C1 to C6, each found in a sign-off report, a flow report or a mutant run.
 
 The covering runs are these:
@@ -345,4 +345,4 @@ say so.
        commit b792ce6).
      - ``+test=workload``, which gives 100.0 cached-span and 2,324.0
        first-touch cycles again, and the goals check of the top's sign-off
-       run; ``own_slot_free`` in every bench run
+       run, which passed in T15; ``own_slot_free`` in every bench run

@@ -418,7 +418,7 @@ The testbench's sustained workload times batches of spans over the same rows.
 A batch starts when its first header is taken and ends when the fill request
 for a marker line drawn behind it appears, and a batch of 2 spans is
 subtracted from one of 24 to cancel the fixed latency. The figures below come
-from the bench's workload run in the sign-off run T14 at commit 5fca65d, whose
+from the bench's workload run in the sign-off run T15 at commit 2957201, whose
 memory model answers reads after 8 to 12 cycles. At commit b7e6f95 the same
 run gave 100.1 and 2,315 cycles; between commits d38f161 and b792ce6, while
 fill_evict's slots moved on the extra edge of its registered gate enable,
@@ -1200,33 +1200,34 @@ together confirms that the two shares add up as planned.
    * - slice
      - peak
      - 0.065% of VDD (share 0.64%)
-     - sign-off run S9, sources at the landing points; passed again in T10
+     - sign-off run S9, sources at the landing points; passed again in T10 and T15
    * - slice
      - shift
      - 0.069% VDD, 0.052% VSS (share 0.64%)
-     - own shift check, routed slice of T10 (as S9)
+     - own shift check, routed slice of T15 (as in T10)
    * - top
      - peak
      - passed its share of 0.96%
-     - sign-off runs T8, T9 and T10, fed over the top's five TopMetal2 pins
+     - sign-off runs T8 to T10 and T15, fed over the top's five TopMetal2 pins
    * - top
      - shift
-     - 0.842% VDD, 0.858% VSS (share 0.96%)
-     - own shift check, routed top of T10
+     - 0.908% VDD, 0.883% VSS (share 0.96%)
+     - own shift check, routed top of T15
    * - full die
      - peak
-     - 0.598% VDD, 0.610% VSS (sum of shares 1.6%)
-     - own full-die check, both levels' grids in one database, routed top of T10
+     - 0.609% VDD, 0.596% VSS (sum of shares 1.6%)
+     - own full-die check, both levels' grids in one database, routed top of T15
    * - full die
      - shift
-     - 0.761% VDD, 0.713% VSS (sum of shares 1.6%)
-     - own full-die check, routed top of T10
+     - 0.892% VDD, 0.858% VSS (sum of shares 1.6%)
+     - own full-die check, routed top of T15
 
-The own checks ran on the routed databases of T10, with the extracted wires
-and the top's gate-level activity from the bench's workload (a 70-minute
-simulation). Earlier estimates on the placed top of T4 were within 0.05 points
-of these. The top's own grid is the tightest, 0.86% of its 0.96% share in
-shift, at the north edges of slice1 and slice2.
+The own checks ran on the routed databases of T15, with the extracted wires
+and the top's gate-level activity from the bench's workload (a 31-minute
+simulation in T15). On T10's routed top they read 0.842% and 0.858% for the
+top in shift and 0.598% to 0.761% for the full die. The top's own grid is the
+tightest, 0.91% of its 0.96% share in shift, in the band above the west end
+of slice1.
 
 
 Timing budgets
