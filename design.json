@@ -88,7 +88,8 @@
       "+test=crossing +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=stress +seed=8",
       "+test=stress +seed=9",
-      "+test=arcs +seed=10"
+      "+test=arcs +seed=10",
+      "+test=scan +seed=11 +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/plan.rst",

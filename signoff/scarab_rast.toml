@@ -88,7 +88,3 @@ module = "line_mover"
 text = ["if (evict_free) begin"]
 reason = "a low word's load never waits. A line move starts with the evict register empty, and after that the bank read of a low word ends at least four cycles after the word before it was loaded, while fill_evict raises evict_ready in the slice's slot of every fourth cycle as long as a line is partly sent, so that word has been taken. The text also picks the other three evict waits of the line move, which the bench reaches"
 
-[[extra_bench]]
-top = "scarab_rast_tb"
-files = ["tb/bench_pkg.sv", "tb/memory_model.sv", "tb/port_checker.sv", "tb/prim_source.sv", "tb/reg_master.sv", "tb/register_crossing.sv", "tb/reset_release.sv", "tb/scarab_rast_tb.sv"]
-plusargs = ["+test=scan +seed=11 +verilator+rand+reset+1"]
