@@ -472,6 +472,7 @@ def ordering():
     case.write(0x04, 0x000000)
     frame_base_changes(case)
     flush_against_drawing(case)
+    every_index_after_base_change(case)
     final = {entry[0]: entry for entry in case.model.expected_words()}
     for entry in snapshot:
         assert final[entry[0]] == entry, "a later primitive touches a word of the flush snapshot"
@@ -528,6 +529,33 @@ def frame_base_changes(case):
     for x in range(992, 1024):
         value, tolerance = case.pixel(x, 2)
         assert apart(value, blend_over(old[x - 992], beats, x, 2), tolerance), f"pixel ({x}, 2) would not show a stale line"
+    case.write(0x04, 0x000000)
+
+
+# A flush leaves every line invalid (Specification, section Flush), at each of the 128 line
+# indexes of every slice. Two whole rows use each index of each slice once: frame D fills them
+# opaque, and after a base change frame E blends half over its own words there. In every slice,
+# each index has a pixel whose word would differ if a line of frame D had stayed valid.
+def every_index_after_base_change(case):
+    rng = random.Random(41)
+    base_d = 0x600000
+    base_e = 0x6C2345
+
+    case.write(0x04, base_d)
+    case.draw(rect(0.0625, 0.0625, 2047.9375, 1.9375, 255, colour(rng)))
+    case.drain(label="every_index_frame_d")
+    frame_d = {(x, y): case.pixel(x, y)[0] for y in range(2) for x in range(2048)}
+
+    case.write(0x04, base_e)
+    beats = rect(0.0625, 0.0625, 2047.9375, 1.9375, 128, colour(rng))
+    case.draw(beats)
+    case.drain(label="every_index_over_own_memory")
+    shown = set()
+    for (x, y), old in frame_d.items():
+        value, tolerance = case.pixel(x, y)
+        if apart(value, blend_over(old, beats, x, y), tolerance):
+            shown.add(((x >> 1) & 3, (y & 1) * 64 + (x >> 5)))
+    assert len(shown) == 4 * 128, f"only {len(shown)} of 512 slice line indexes would show a stale line"
     case.write(0x04, 0x000000)
 
 
