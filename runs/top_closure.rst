@@ -393,3 +393,44 @@ The ECO stage ran the slice's stage again at every make call after the flow,
 since its copy of the routed database kept that database's date, older than
 the stage's input stamp; in T15 the checks lane and the power lane both did
 so, and wrote the same content. The stage now dates its copies (dff04c6).
+
+Bench after T15
+===============
+
+Two changes to the bench followed T15; neither touches the design.
+
+The test-mode run (``+test=scan``), which checks at the ports which ``clk``
+edges clock each group in shift and capture and the register port on
+``clk``, had stood in the top's sign-off configuration as an extra bench,
+which the sign-off command counts in its checks but not at a release. It is
+now the twelfth run of the design's own bench (commit ae1ecca). Gate-level
+simulation passed it on T15's synthesized and final netlists (24 of 24
+items), and the top's mutant check then gave 26 of 30 and 20 of 20 by the
+design's own bench, where it had given 25 of 30 (mutant 17 caught only by
+the extra bench). These figures come from runs of the sign-off command's
+design, bench, gatesim, coverage and mutant checks on T15's build.
+
+The slice's mutants 1, 17 and 25 survived in every run so far. Mutant 17
+holds bit 0 of ``invalidate_index`` at 0 in one of the 128 compares of
+``line_tags``, the one for line 101, so that a flush never clears that
+line's valid bit; the frame-base checks of the ordering run used other line
+indexes. The ordering run now fills two whole rows of one frame, which use
+each of the 128 line indexes of every slice once, changes the frame base and
+blends half over the new frame's own words, and the generator checks that at
+every index of every slice some pixel's word would differ if the old frame's
+line had stayed valid (commit 672c208). With the mutant on, both ordering
+runs fail on the words of line 101 (for example word 6c2995 of the new
+frame, read with the old frame's line); without it they pass. These runs
+used the mutant bench that T15's sign-off run had built, with the new case
+file.
+
+Mutants 1 and 25 change only when dirty bits are set: the first inverts the
+whole set condition, the second the first-line term. The bits they set early
+lie on invalid lines, which no read takes, since both reads of a dirty bit,
+the victim's at a miss and the flush scan's, are gated with the line's valid
+bit and a fill clears it; or on a valid line a few edges before or after the
+design's own mark, by the group that the line was filled for. A dirty bit is
+read only when a line move starts, and a miss starts only with the seven
+stages behind L1 empty, so at least seven edges after the last mark, by which
+time both mutants have set every such bit as the design does. They stay
+survivors with this reason, which is reasoned from the RTL and not proved.
