@@ -434,3 +434,26 @@ read only when a line move starts, and a miss starts only with the seven
 stages behind L1 empty, so at least seven edges after the last mark, by which
 time both mutants have set every such bit as the design does. They stay
 survivors with this reason, which is reasoned from the RTL and not proved.
+
+Run T16, make signoff at 672c208
+================================
+
+``make signoff`` ran again from a clean checkout of 672c208, with the bench
+changes above and the ECO stage's dated copies, and every step passed::
+
+  SIGNOFF PASS raster_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS scarab_rast: 30 passed; not applicable: frozen, rebuilt, faults, record
+  every step passed; logs in build/signoff_logs
+
+Both levels' final DEFs are byte for byte T15's, and the recorded figures in
+runs/signoff.csv are the same. What changed is in the function checks: the
+slice's mutants give 28 of 30 (mutant 17 caught by ``+test=ordering``), the
+top's 26 of 30 and 20 of 20 with no extra bench, and the top's coverage by
+the design's own bench is 100% of 1,712 lines and of 680 branches. Gate-level
+simulation ran 24 items at the top (twelve runs on two netlists). Each
+level's ECO stage ran once, in the flow lane, and the own checks were the
+same as T15's to the last digit. The run took 1 h 37 min.
+
+The stricter antenna check (``make antenna-strict``) ran on T15's GDS, whose
+layout is T16's: PASS, 0 items in 31 categories, all Ant.b ratios at most
+220, in 35 minutes at four threads.
