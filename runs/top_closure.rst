@@ -451,8 +451,9 @@ slice's mutants give 28 of 30 (mutant 17 caught by ``+test=ordering``), the
 top's 26 of 30 and 20 of 20 with no extra bench, and the top's coverage by
 the design's own bench is 100% of 1,712 lines and of 680 branches. Gate-level
 simulation ran 24 items at the top (twelve runs on two netlists). Each
-level's ECO stage ran once, in the flow lane, and the own checks were the
-same as T15's to the last digit. The run took 1 h 37 min.
+level's ECO stage ran once, in the flow lane. The own checks' figures that
+were compared with T15's (flat timing, idle power, the three drop checks and
+the scan shift simulations) were the same. The run took 1 h 37 min.
 
 The stricter antenna check (``make antenna-strict``) ran on T15's GDS, whose
 layout is T16's: PASS, 0 items in 31 categories, all Ant.b ratios at most
