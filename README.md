@@ -108,7 +108,9 @@ Closed:
 - The four cases of the plan's second review (rows S1 to S4 of
   doc/design_review.rst), each shown to hold on the design by a directed
   check that was seen to fail on a planted bad input.
-- CI (`make ci`) CI_RESULT
+- CI (`make ci` through `.ci/run`) passed at a41f4b8, whose build files are
+  those of 672c208, in about 20 minutes, from a clean checkout with an empty
+  HOME.
 
 Open:
 
