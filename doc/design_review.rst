@@ -33,11 +33,11 @@ The covering runs are these:
 * the slice's sign-off run, with setup and hold in every mode at both corners
   and the electrical checks.
 
-All of these have run. The scan shift simulation has run on the slice only,
-with its single group at 40 ns, since the top is not yet placed. The top's
-layout checks, its sign-off run, its scan shift simulation and every IR run,
-the full die's included, have not yet run, and the entries that rest on them
-say so.
+All of these have run. When the rows below were first written, the scan
+shift simulation had run on the slice only and the top's layout checks,
+sign-off run, scan shift simulation and IR runs had not; each has run since,
+and the last whole set of them is run T16's (``make signoff`` at commit
+672c208), in which every one passed.
 
 .. list-table::
    :header-rows: 1
