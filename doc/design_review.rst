@@ -18,7 +18,8 @@ The covering runs are these:
 
 * the testbench runs ``+test=workload``, ``+test=shapes``, ``+test=ordering``
   with seeds 2 and 3, ``+test=registers``, ``+test=reset`` with seeds 5 and 6
-  from a random start, ``+test=crossing`` and ``+test=stress``,
+  from a random start, ``+test=crossing``, ``+test=stress`` with seeds 8 and
+  9, ``+test=arcs`` and the test-mode run ``+test=scan``,
 * the protocol models run by ``make model``, which are ``line_protocol``,
   ``line_protocol_words`` and ``pixel_pipeline``, with their variants that
   must fail,
