@@ -218,8 +218,8 @@ Lock, design, bench, placement, structure, grid, antenna, coverage, macros,
 crossings, electrical, parasitics, slack, corners, clocks, exceptions,
 constrained, power, gatesim, routing, IR and LVS passed. Size, sdc (the
 capture budget of ``scan_out``) and mutants (24 of 30) are open as listed.
-DRC, equiv, rtl, levels, goals and record had not finished when the session's
-time ran out, and the run was stopped, so T9 has no verdict. The top's setup
+DRC, equiv, rtl, levels, goals and record had not finished when the run was
+stopped for want of time, so T9 has no verdict. The top's setup
 margin at the slow corner is 23 ps.
 
 Run T10 is ``make signoff`` from a clean checkout of 48b1373, whose steps now
