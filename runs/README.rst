@@ -194,7 +194,7 @@ the top. The records give cause, fix and the report lines.
      - 99,668 cells, 81.9%
    * - T16
      - 672c208
-     - make signoff from a clean checkout, after the bench changes: slice SIGNOFF PASS (mutants 28 of 30), top SIGNOFF PASS (30 checks), every own check passed; layout identical to T15's
+     - make signoff from a clean checkout, after the bench changes: slice SIGNOFF PASS (mutants 28 of 30), top SIGNOFF PASS (30 checks), every own check passed; layout identical to T15's; then the release bars on its build: SIGNOFF PASS at both levels
      - +0.230 (sign-off), +0.124 (flow)
      - 0
      - +0.085

@@ -458,3 +458,10 @@ the scan shift simulations) were the same. The run took 1 h 37 min.
 The stricter antenna check (``make antenna-strict``) ran on T15's GDS, whose
 layout is T16's: PASS, 0 items in 31 categories, all Ant.b ratios at most
 220, in 35 minutes at four threads.
+
+The sign-off command's release bars were then run on T16's build at the same
+commit (``signoff run --release``, each level into a folder of its own). Both
+levels gave SIGNOFF PASS: the slice with 30 checks passed and the top with
+31, the record check among them, which compared the 19 and 21 recorded
+figures with runs/signoff.csv. Their summary lines follow T16's in
+runs/signoff_T16.txt.

@@ -28,8 +28,10 @@ The own checks of the same run all passed: scan shift simulations of both
 levels, equivalence, the four-state checks of RTL and netlist, flat timing,
 group skew and stagger, clock slew, hold-buffer share, the sequencer proof,
 the pipeline assertions, idle power, each level's shift-workload drop, the
-full-die drop and the power checks' own test. Run T15, the same at commit 2957201, gave the same verdicts on the same
-layout; T16 adds the test-mode run to the design's own bench, a check of every
+full-die drop and the power checks' own test. The sign-off command's release bars (`signoff run --release`), run on T16's
+build at the same commit, gave SIGNOFF PASS at both levels too (30 and 31
+checks). Run T15, the same `make signoff` at commit 2957201, gave the same
+verdicts on the same layout; T16 adds the test-mode run to the design's own bench, a check of every
 line index after a frame-base change, and the ECO stage's dated copies. The summary
 lines of both levels' runs are in [runs/signoff_T16.txt](runs/signoff_T16.txt),
 and the closure runs in [runs/top_closure.rst](runs/top_closure.rst).
@@ -80,8 +82,9 @@ Closed:
 - Both levels are signed off: SIGNOFF PASS at raster_slice and at
   scarab_rast from one `make signoff` on a clean checkout (T16 at 672c208,
   and T15 at 2957201 before it), in func, shift and capture at the slow and
-  fast corners, with every own check passing. The slice alone passed in S9,
-  T8, T10, T11 and T13 too.
+  fast corners, with every own check passing, and the release bars pass at
+  both levels on T16's build. The slice alone passed in S9, T8, T10, T11 and
+  T13 too.
 - The top's size: the limit follows the corrected estimate of 84,500 cells
   (169,000), and the size check passes. The corrected sizes are about 21,500
   cells for the slice, 84,500 for the top and 170,000 for the block, against
