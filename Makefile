@@ -228,6 +228,18 @@ $(SLICE)/raster_slice.lef $(SLICE)/raster_slice_slow.lib $(SLICE)/raster_slice_t
 	    > $(SLICE)/views_$$corner.log 2>&1 || { tail -20 $(SLICE)/views_$$corner.log; exit 1; }; \
 	done
 
+# the top's abstract and timing views for the hand-off, written like the slice's from the routed top,
+# one corner to a session
+$(TOP)/views.inputs: $(TOP)/5_3_eco.odb flow/write_views.tcl constraints/scarab_rast.func.sdc $(SLICE)/raster_slice.lef \
+  $(SLICE)/raster_slice_slow.lib $(SLICE)/raster_slice_fast.lib $(FLOW_COMMON) FORCE
+	@$(PYTHON) flow/stamp.py $@ --value "$(VIEWS_SDC_DROP)" $(filter-out FORCE,$^)
+$(TOP)/scarab_rast.lef $(TOP)/scarab_rast_slow.lib $(TOP)/scarab_rast_fast.lib &: $(TOP)/views.inputs
+	grep -v $(addprefix -e ,$(VIEWS_SDC_DROP)) constraints/scarab_rast.func.sdc > $(TOP)/views.sdc
+	for corner in slow fast; do \
+	  $(call stage_env,scarab_rast) FLOW_SDC=$(TOP)/views.sdc CORNER=$$corner $(PNR_RUN) flow/write_views.tcl \
+	    > $(TOP)/views_$$corner.log 2>&1 || { tail -20 $(TOP)/views_$$corner.log; exit 1; }; \
+	done
+
 slice-synth: $(SLICE)/synth.v
 slice-units: $(SLICE)/units.txt
 slice-floorplan: $(SLICE)/2_1_floorplan.odb
@@ -443,8 +455,8 @@ power-checks:
 # Every level from a clean checkout to GDS, the sign-off command's whole run at each level, slice first, and
 # the project's own checks on the final databases. It runs outside CI; every step runs, and the target fails
 # at the end if any did. Steps that share no files run side by side, each lane with its own log: the slice's
-# sign-off run beside the top's flow, then the top's sign-off run beside the own checks and the power checks.
-# The sign-off runs record their figures in runs/signoff.csv.
+# sign-off run beside the top's flow, then the top's sign-off run beside the own checks and the power checks,
+# and last the hand-off views (make handoff). The sign-off runs record their figures in runs/signoff.csv.
 SIGNOFF_JOBS := 6
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 signoff:
@@ -460,6 +472,7 @@ signoff:
 	wait $$slice_signoff; \
 	step 3_top_signoff signoff run -j $(SIGNOFF_JOBS) --record signoff/scarab_rast.toml; \
 	wait $$checks $$power; \
+	step 4_handoff $(MAKE) handoff; \
 	if grep -h '^failed: ' $$logs/*.log; then echo "logs in $$logs"; exit 1; fi; \
 	echo "every step passed; logs in $$logs"
 
@@ -501,6 +514,7 @@ ci:
 	  run $(MAKE) pipeline-asserts; \
 	  run $(MAKE) pipeline-asserts-test; \
 	  run $(MAKE) gate-enable-test; \
+	  run $(MAKE) handoff-test; \
 	  run bash scripts/test_check_floorplan.sh; \
 	  run bash scripts/test_check_route.sh; \
 	  run $(MAKE) timing-checks-test; \
@@ -518,6 +532,36 @@ clean:
 	rm -rf $(SLICE) $(TOP)
 
 # antenna check with a diode counted only from the metal that joins it, on the routed top
+# hand-off views of both levels from the final databases, one folder a level, checked by scripts/handoff.py:
+# it fails on a missing or empty view and where the abstract, the Liberty models and the netlist list different
+# ports. The drop reports are the sign-off runs' ir items and the power lane's drop lines of make signoff, so
+# it runs after make signoff in the same build; the group skew and stagger reports come from the timing sessions
+HANDOFF := $(BUILD)/handoff
+handoff_common = --view $(1).v=$(BUILD)/$(1)/final.v --view $(1)_slow.spef=$(BUILD)/$(1)/final_slow.spef \
+  --view $(1)_fast.spef=$(BUILD)/$(1)/final_fast.spef --view $(1).lef=$(BUILD)/$(1)/$(1).lef \
+  --view $(1)_slow.lib=$(BUILD)/$(1)/$(1)_slow.lib --view $(1)_fast.lib=$(BUILD)/$(1)/$(1)_fast.lib \
+  $(foreach mode,func shift capture,--view $(1).$(mode).sdc=constraints/$(1).$(mode).sdc) \
+  --lef $(1).lef --lib $(1)_slow.lib --lib $(1)_fast.lib --netlist $(1).v --chains $(BUILD)/$(1)/scan_chains.tsv
+.PHONY: handoff handoff-test
+handoff: $(SLICE)/final.gds $(TOP)/final.gds $(TOP)/scarab_rast.lef $(TOP)/scarab_rast_slow.lib $(TOP)/scarab_rast_fast.lib \
+  $(foreach level,$(LEVELS),$(call timing_sessions,$(level),shift))
+	mkdir -p $(HANDOFF)
+	grep -h -e '^shift ir: ' -e '^die ir: ' $(SIGNOFF_LOGS)/3_power.log > $(HANDOFF)/ir_own_checks.txt
+	groups="$(raster_slice_GROUPS)"; $(PYTHON) scripts/check_group_skew.py --level raster_slice --data $(TIMING)/raster_slice \
+	  --corners $(TIMING_CORNERS) --max-skew $(GROUP_SKEW) $$groups > $(HANDOFF)/raster_slice_groups.txt
+	groups="$(scarab_rast_GROUPS)"; $(PYTHON) scripts/check_group_skew.py --level scarab_rast --data $(TIMING)/scarab_rast \
+	  --corners $(TIMING_CORNERS) --max-skew $(GROUP_SKEW) $$groups > $(HANDOFF)/scarab_rast_groups.txt
+	$(PYTHON) scripts/handoff.py --level raster_slice --out $(HANDOFF)/raster_slice --view raster_slice.gds=$(SLICE)/final.gds \
+	  $(call handoff_common,raster_slice) --report group_skew.txt=$(HANDOFF)/raster_slice_groups.txt \
+	  --report ir_own_checks.txt=$(HANDOFF)/ir_own_checks.txt --signoff-report $(BUILD)/signoff/raster_slice/report.json
+	$(PYTHON) scripts/handoff.py --level scarab_rast --out $(HANDOFF)/scarab_rast --view scarab_rast.gds=$(TOP)/final.gds \
+	  $(call handoff_common,scarab_rast) --report stagger.tsv=$(TOP)/scan_stagger.tsv \
+	  --report group_skew_and_stagger.txt=$(HANDOFF)/scarab_rast_groups.txt \
+	  --report ir_own_checks.txt=$(HANDOFF)/ir_own_checks.txt --signoff-report $(BUILD)/signoff/scarab_rast/report.json
+
+handoff-test:
+	$(PYTHON) scripts/test_handoff.py --out $(BUILD)/handoff_test
+
 .PHONY: antenna-strict antenna-strict-test
 antenna-strict:
 	$(PYTHON) scripts/antenna_strict.py --gds $(TOP)/final.gds --top scarab_rast --out $(BUILD)/antenna_strict \
