@@ -52,10 +52,51 @@ Neighbours
 
 The testbench's models of these neighbours keep the same assumptions.
 
-Each reset must be held low for at least its minimum length, given in the
-Specification, section Resets. The core clock must run for the core reset to
+Each reset must be held low for at least its minimum length, 100 ns for
+``rst_n`` and for ``reg_rst_n`` (Specification, section Resets). The core clock must run for the core reset to
 be released, and ``reg_clk`` for the register-port reset, as each release
 passes through a two-flop synchronizer.
+
+
+Clocks and port budgets
+=======================
+
+``clk`` runs at 155 MHz (6.451 ns) and ``reg_clk`` at 50 MHz (20 ns); the two
+are asynchronous, and the register port crosses between them by a handshake
+(Specification, section Clocks and modes). The budgets below are the block's own port
+constraints, counted from the mean clock arrival at the port registers, with
+every input driven by sg13g2_buf_4 and every output driving 20 fF
+(Specification, section Timing budgets). The SDC files among the hand-off
+views hold them for each mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Interface
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``prim_*``
+     - ``clk``
+     - 2.9 ns
+     - 2.9 ns
+   * - ``mem_*``
+     - ``clk``
+     - 2.6 ns
+     - 2.6 ns
+   * - ``reg_*``
+     - ``reg_clk``
+     - 9 ns
+     - 9 ns
+   * - ``scan_in``, ``scan_out``
+     - the chain's group clock, shift mode
+     - 16 ns
+     - 16 ns
+   * - ``scan_en``
+     - ``shift_slice0``, shift mode
+     - 16 ns
+     -
 
 
 Test controller
@@ -163,33 +204,50 @@ has finished, so no group captures while another still shifts.
 Hand-off views
 ==============
 
-The Makefile builds every view from the committed sources. Each is made for
-the raster slice and for the top.
+``make handoff`` writes the views of each level from the final databases of
+``make signoff``, which runs it as its last step, into build/handoff/raster_slice
+and build/handoff/scarab_rast. Nothing that it builds is committed. Each folder
+holds a file VIEWS.txt that lists every view with its size.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - View
+   * - View (file, for LEVEL raster_slice or scarab_rast)
      - Content
-   * - GDS
-     - layout of the slice, and of the top with the four slices merged in
-   * - LEF
-     - abstract with pins, obstructions and supply pins
-   * - Liberty
-     - timing model at the slow and the fast corner
-   * - netlist
+   * - GDS (LEVEL.gds)
+     - layout of the slice, and of the top with the four slices and the
+       four top SRAMs merged in
+   * - LEF (LEVEL.lef)
+     - abstract from the routed database with its signal pins, obstructions
+       by layer, and the supply pins: on TopMetal1 for the slice, and the
+       ten TopMetal2 taps listed under Supply for the top
+   * - Liberty (LEVEL_slow.lib, LEVEL_fast.lib)
+     - timing model at the slow and the fast corner, each written in a
+       session of its own from the func SDC without its driving cells and
+       case analysis, so that the scan ports keep their arcs
+   * - netlist (LEVEL.v)
      - routed Verilog netlist with the scan chains stitched
-   * - SPEF
+   * - SPEF (LEVEL_slow.spef, LEVEL_fast.spef)
      - extracted parasitics at the slow and the fast corner
-   * - SDC
-     - constraints for func, shift and capture
-   * - chain and stagger definitions
+   * - SDC (LEVEL.func.sdc, LEVEL.shift.sdc, LEVEL.capture.sdc)
+     - the block's constraints for each mode
+   * - chains (scan_chains.tsv)
      - for each chain its group, its ``scan_in`` and ``scan_out`` bit, its
-       length and order, and each group's shift edges
-   * - IR results
-     - static drop of each rail for the peak and the shift workload, at each
-       level and for the full die
+       length and its first and last flop
+   * - stagger (stagger.tsv and group_skew_and_stagger.txt, top only)
+     - each group's sequencer slot, first shift edge after E, edges between
+       shifts and chains, and the skew of each group and the closest
+       stagger between groups at each corner from the flat timing of the
+       same build
+   * - IR results (ir_signoff.txt, ir_own_checks.txt)
+     - the sign-off run's static drop of each rail with where it lies, and
+       the project's shift-workload drop of each level and the full-die
+       drop for the peak and the shift workload, each with its worst point
+
+``make handoff`` fails on a missing or empty view, and when the abstract, the
+two Liberty models and the netlist of a level do not list the same signal
+ports. ``make handoff-test``, part of CI, shows it failing on such inputs.
 
 
 Supply
@@ -198,8 +256,30 @@ Supply
 VDD and VSS each enter at five TopMetal2 taps from the chip grid, three along
 the south edge over the slices and two along the north edge. These ten taps
 are the block's only supply pins, and the chip grid must connect to every
-one. The block's static IR limit of 2 percent per rail counts from the taps,
-so the chip grid's own drop up to them is not part of it.
+one. Each tap is 20 x 10 um; the table gives its lower left corner in the
+top's coordinates (3,741.6 x 1,870.68 um), as the top's abstract has it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Rail
+     - South edge (x, y in um)
+     - North edge (x, y in um)
+   * - VDD
+     - (457.7, 68.78), (1,860.8, 68.78), (3,263.9, 68.78)
+     - (925.4, 1,828.78), (2,796.2, 1,828.78)
+   * - VSS
+     - (457.7, 28.78), (1,860.8, 28.78), (3,263.9, 28.78)
+     - (925.4, 1,788.78), (2,796.2, 1,788.78)
+
+The block's static IR limit of 2 percent per rail counts from the taps, so
+the chip grid's own drop up to them is not part of it. Within the block the
+drop is shared as 0.64% for the slice and 0.96% for the top's own grid
+(Specification, section Power grid and IR drop). Run T16 read 0.74% (VDD)
+and 0.75% (VSS) for the top in sign-off, 0.908% for the top in the shift
+workload and 0.609% (peak) and 0.892% (shift) for the full die in the own
+checks.
 
 
 Pins

@@ -139,6 +139,20 @@ Open:
   (runs/top_closure.rst, section Bench after T15).
 - The review findings and their covering runs are in doc/design_review.rst.
 
+## Hand-off views
+
+`make handoff`, the last step of `make signoff`, writes each level's views for
+chip integration into build/handoff/raster_slice and build/handoff/scarab_rast:
+GDS (the top merged with the slices and its SRAMs), abstract LEF, Liberty at
+the slow and the fast corner, the routed netlist, SPEF at both corners, the SDC
+of func, shift and capture, the scan chain table, the top's stagger table and
+group skew report, and the drop reports. It fails on a missing or empty view
+and where a level's LEF, Liberty and netlist list different ports
+(`make handoff-test` shows it failing on bad inputs). doc/integration.rst
+describes each view. On T16's build both levels' views passed that check
+(360 and 361 signal ports). No `make signoff` has yet run with the step in
+it, and no release has been named.
+
 ## Using it
 
 The repository needs the installed tools named in tools/README.rst, the IHP
@@ -152,15 +166,17 @@ checks at both levels, the model's test, the shift sequencer's proof, the
 four-state reset check, the pipeline assertions (`make pipeline-asserts`,
 which binds the line-move rules into every slice for the bench's ordering
 and stress runs) with their planted-fault test, the gate-enable assertion's planted-fault test
-(`make gate-enable-test`), the planted-fault tests of the own checks, the flow at
+(`make gate-enable-test`), the hand-off check's planted-fault test (`make
+handoff-test`), the planted-fault tests of the own checks, the flow at
 full size through detailed routing and the ECO stage at both levels, the early sign-off run and
 the floorplan and scan check on each placed level, the router and slack check
 of each routed level, the slice's scan shift simulation, and the equivalence
 of each level's last netlist with its RTL. `make signoff` rebuilds both levels
 from a clean checkout to GDS, runs the sign-off command whole on each with
 `--record`, and the scan shift simulations, equivalence, four-state, timing
-and power checks, in lanes with a log each under build/signoff_logs (about
-an hour and a half in T15 and T16). Other targets: `make slice-final`, `make top-final`, `make model`
+and power checks, in lanes with a log each under build/signoff_logs, and last
+`make handoff` (about an hour and a half in T15 and T16, which ran without
+that last step). Other targets: `make slice-final`, `make top-final`, `make model`
 (protocol models, outside CI), `make equiv`, `make scan-shift`,
 `make timing-checks`, `make power-checks`, and `make antenna-strict` (the
 stricter antenna check on the top's GDS, 35 minutes on T15's GDS, outside CI and
