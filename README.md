@@ -112,8 +112,8 @@ Closed:
   doc/design_review.rst), each shown to hold on the design by a directed
   check that was seen to fail on a planted bad input.
 - CI (`make ci` through `.ci/run`) passed at a41f4b8, whose build files are
-  those of 672c208, in about 20 minutes, from a clean checkout with an empty
-  HOME.
+  those of 672c208, and again at f2ef8cf with the hand-off check's test, each
+  in about 20 minutes, from a clean checkout with an empty HOME.
 
 Open:
 
