@@ -465,3 +465,17 @@ levels gave SIGNOFF PASS: the slice with 30 checks passed and the top with
 31, the record check among them, which compared the 19 and 21 recorded
 figures with runs/signoff.csv. Their summary lines follow T16's in
 runs/signoff_T16.txt.
+
+Hand-off views on T16's build
+=============================
+
+``make handoff`` (commit 83a4c96) ran on a copy of T16's build. It wrote the
+top's abstract and its Liberty models at the slow and the fast corner, one
+corner to a session, and gathered both levels' views. Its check passed at
+both levels: 360 signal ports of the slice and 361 of the top agree in LEF,
+both Liberty models and the netlist, the top's sixteen chains and the slice's
+three are listed with their first and last flops, and the drop reports hold
+the sign-off runs' ir items (top 0.742% VDD and 0.751% VSS) and the power
+lane's lines. The copy also merged both GDS files again, since the
+checkout's files were newer than the build's. No ``make signoff`` has run
+with the hand-off step yet.
