@@ -285,27 +285,61 @@ checks.
 Pins
 ====
 
+The flow places every signal pin at the die edge from the synthesized
+netlist's port list (flow/pin_place.py, with each level's order in
+flow/settings): the bits of each edge are spread evenly over the edge's window
+on the layer's routing tracks, 10 um in from the window's ends, in the order
+given below, and the bits of a bus run from bit 0 upward. The coordinates are
+the pin centres in the level's own coordinates, from the floorplan of run T16;
+the abstract LEF among the hand-off views holds each pin's shape.
+
+Top (3,741.6 x 1,870.68 um):
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 58 30
+   :widths: 10 10 22 58
 
    * - Edge
-     - Ports
-     - Signal pins
+     - Layer
+     - Span (um)
+     - Ports in order (bits)
    * - north
-     - ``clk`` and ``rst_n`` in the middle, ``reg_*``, ``test_mode``,
-       ``scan_en``, ``scan_in``, ``scan_out``, between the two SRAM pairs
-     - 2 + 77 + 34 = 113
+     - Metal4
+     - x 1,435.68 to 2,305.92 at y 1,870.68, between the two north SRAM
+       pairs, west to east
+     - ``scan_in`` (16), ``reg_clk``, ``reg_rst_n``, ``reg_req``,
+       ``reg_write``, ``reg_addr`` (8), ``reg_wdata`` (32), ``clk``,
+       ``rst_n``, ``test_mode``, ``scan_en``, ``reg_ack``, ``reg_rdata``
+       (32), ``scan_out`` (16): 113 bits
    * - west
-     - ``prim_*``, beside the top band
-     - 66
+     - Metal3
+     - y 1,271.34 to 1,860.6 at x 0, within the top band, south to north
+     - ``prim_valid``, ``prim_ready``, ``prim_data`` (64): 66 bits
    * - east
-     - ``mem_*``, beside the top band
-     - 182
+     - Metal3
+     - y 1,271.34 to 1,860.6 at x 3,741.6, within the top band, south to
+       north
+     - ``mem_rd_req_valid``, ``mem_rd_req_ready``, ``mem_rd_req_addr`` (24),
+       ``mem_rd_data_valid``, ``mem_rd_data_ready``, ``mem_rd_data`` (64),
+       ``mem_wr_valid``, ``mem_wr_ready``, ``mem_wr_addr`` (24),
+       ``mem_wr_data`` (64): 182 bits
    * - south
+     - TopMetal2
+     - see Supply
      - supply taps only
-     - 0
 
 The west and east pins lie within the height of the top band, next to the
 primitive queue and the evict buffer, because the slice row below carries the
-slices' own routing up to TopMetal1.
+slices' own routing up to TopMetal1. ``scan_in[k]`` and ``scan_out[k]``
+belong to chain k, whose group the table under Groups and chains gives.
+
+Raster slice (909.6 x 1,247.4 um), placed four times by the top: all 360
+signal pins are on the north edge on Metal4, x 10.08 to 899.52 at y 1,247.4,
+west to east in this order: ``fill_req_valid``, ``fill_req_ready``,
+``fill_req_y`` (11), ``fill_req_line`` (6), ``fill_valid``, ``fill_ready``,
+``fill_data`` (64), ``px_valid``, ``px_ready``, ``px_y`` (11), ``px_k`` (9),
+``px_lane_valid`` (3), ``px_dist`` (120), ``px_color`` (24), ``px_opacity``
+(8), ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` (3),
+``scan_out`` (3), ``flush_req``, ``flush_done``, ``busy``, ``evict_valid``,
+``evict_ready``, ``evict_y`` (11), ``evict_line`` (6), ``evict_word`` (2),
+``evict_data`` (64). Its supply pins are on TopMetal1.

@@ -11,8 +11,11 @@ are used only in test_mode and follow the protocol in the Integration Notes,
 section Test controller.
 
 Every output except ``scan_out`` is driven directly by a register, and each
-``scan_out`` bit is its chain's last register ANDed with test_mode. Every
-synchronous input is sampled on the rising edge of its clock.
+``scan_out`` bit is its chain's last register ANDed with the OR of ``scan_en``
+and its group's scan-enable copy, so it is 0 in func and capture mode
+(Integration Notes, section Groups and chains). Inside a raster slice the
+chain's last register is ANDed with test_mode. Every synchronous input is
+sampled on the rising edge of its clock.
 
 
 Ports
@@ -161,7 +164,7 @@ Ports
      - out
      - 16
      - group clocks
-     - chain outputs, 0 in func mode
+     - chain outputs, 0 in func and capture mode
 
 
 Transfer rules
