@@ -229,7 +229,10 @@ holds a file VIEWS.txt that lists every view with its size.
    * - netlist (LEVEL.v)
      - routed Verilog netlist with the scan chains stitched
    * - SPEF (LEVEL_slow.spef, LEVEL_fast.spef)
-     - extracted parasitics at the slow and the fast corner
+     - extracted parasitics at the slow and the fast corner; the two files
+       hold the same values and differ in their capacitance unit line,
+       1.12 pF at slow and 0.88 pF at fast, which carries the corner's
+       capacitance scale, so a reader must honour that line
    * - SDC (LEVEL.func.sdc, LEVEL.shift.sdc, LEVEL.capture.sdc)
      - the block's constraints for each mode
    * - chains (scan_chains.tsv)
@@ -276,7 +279,7 @@ top's coordinates (3,741.6 x 1,870.68 um), as the top's abstract has it.
 The block's static IR limit of 2 percent per rail counts from the taps, so
 the chip grid's own drop up to them is not part of it. Within the block the
 drop is shared as 0.64% for the slice and 0.96% for the top's own grid
-(Specification, section Power grid and IR drop). Run T16 read 0.74% (VDD)
+(Specification, section Power grid and IR drop). Run T17 (release 1.0), like T16, read 0.74% (VDD)
 and 0.75% (VSS) for the top in sign-off, 0.908% for the top in the shift
 workload and 0.609% (peak) and 0.892% (shift) for the full die in the own
 checks.
@@ -290,7 +293,7 @@ netlist's port list (flow/pin_place.py, with each level's order in
 flow/settings): the bits of each edge are spread evenly over the edge's window
 on the layer's routing tracks, 10 um in from the window's ends, in the order
 given below, and the bits of a bus run from bit 0 upward. The coordinates are
-the pin centres in the level's own coordinates, from the floorplan of run T16;
+the pin centres in the level's own coordinates, from the floorplan of run T17 (release 1.0), the same as T16's;
 the abstract LEF among the hand-off views holds each pin's shape.
 
 Top (3,741.6 x 1,870.68 um):

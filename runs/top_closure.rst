@@ -479,3 +479,37 @@ the sign-off runs' ir items (top 0.742% VDD and 0.751% VSS) and the power
 lane's lines. The copy also merged both GDS files again, since the
 checkout's files were newer than the build's. No ``make signoff`` has run
 with the hand-off step yet.
+
+Run T17, make signoff at e06cff0: release 1.0
+=============================================
+
+``make signoff`` ran from a clean checkout of e06cff0, the release 1.0
+commit, with the hand-off step at its end for the first time, and every step
+passed in 1 h 23 min::
+
+  SIGNOFF PASS raster_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS scarab_rast: 30 passed; not applicable: frozen, rebuilt, faults, record
+  handoff: PASS raster_slice: 14 views in build/handoff/raster_slice; 360 signal ports agree in raster_slice.lef, raster_slice_slow.lib, raster_slice_fast.lib and raster_slice.v; supply pins VDD, VSS
+  handoff: PASS scarab_rast: 15 views in build/handoff/scarab_rast; 361 signal ports agree in scarab_rast.lef, scarab_rast_slow.lib, scarab_rast_fast.lib and scarab_rast.v; supply pins VDD, VSS
+  every step passed; logs in build/signoff_logs
+
+Nothing that the layout is built from changed after T16; the commits between
+them added the hand-off step and its views rule, and documents. Both levels'
+final DEFs and routed netlists are byte for byte T16's, and the recorded
+figures in runs/signoff.csv are the same (the file is unchanged). The GDS
+files were merged again and differ in bytes from T16's; they passed the
+sign-off command's DRC and LVS checks in this run. Every check line of
+the sign-off runs and every verdict and figure line of the own checks
+(flat timing, group skew and stagger, clock slew, hold buffers, idle power,
+the two shift-workload and the full-die drop checks, the scan shift
+simulations, four-state, equivalence, the sequencer proof and the pipeline
+assertions) match T16's, apart from run times and item order. The list of
+views that the hand-off step wrote, with their sizes, is in
+runs/handoff_T17.txt.
+
+The sign-off command's release bars were then run on T17's build in the same
+checkout (``signoff run --release``, each level into a folder of its own
+outside the build): the slice's beside the top's sign-off run, on four jobs,
+after the slice's recorded run had ended, and the top's after ``make
+signoff`` had ended, on six. Their verdicts and summary lines follow T17's in
+runs/signoff_T17.txt.

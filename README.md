@@ -11,30 +11,35 @@ once and placed four times, and the top.
 
 ![Routed top](runs/top_routed.png)
 
-The picture is the routed top (3,741.6 x 1,870.68 um) of runs T15 and T16. The four
+The picture is the routed top (3,741.6 x 1,870.68 um) of runs T15 to T17, whose layouts are the same. The four
 slices lie along the south edge, and the top's logic, SRAMs and band
 registers above them. The routed slice of run S9 (909.6 x 1,247.4 um) is in
 [runs/slice_routed.png](runs/slice_routed.png).
 
-**Status: signed off at both levels.** Run T16 is `make signoff` from a clean
-checkout of commit 672c208. It rebuilt both levels to GDS through the ECO
-stage, ran the sign-off command whole on each, and ran every own check:
+**Status: signed off at both levels. Release 1.0 is commit e06cff0 (tag
+v1.0).** Run T17 is `make signoff` from a clean checkout of that commit. It
+rebuilt both levels to GDS through the ECO stage, ran the sign-off command
+whole on each, ran every own check, and built the hand-off views:
 
     SIGNOFF PASS raster_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS scarab_rast: 30 passed; not applicable: frozen, rebuilt, faults, record
+    handoff: PASS raster_slice: 14 views in build/handoff/raster_slice; 360 signal ports agree in raster_slice.lef, raster_slice_slow.lib, raster_slice_fast.lib and raster_slice.v; supply pins VDD, VSS
+    handoff: PASS scarab_rast: 15 views in build/handoff/scarab_rast; 361 signal ports agree in scarab_rast.lef, scarab_rast_slow.lib, scarab_rast_fast.lib and scarab_rast.v; supply pins VDD, VSS
     every step passed; logs in build/signoff_logs
 
 The own checks of the same run all passed: scan shift simulations of both
 levels, equivalence, the four-state checks of RTL and netlist, flat timing,
 group skew and stagger, clock slew, hold-buffer share, the sequencer proof,
 the pipeline assertions, idle power, each level's shift-workload drop, the
-full-die drop and the power checks' own test. The sign-off command's release bars (`signoff run --release`), run on T16's
-build at the same commit, gave SIGNOFF PASS at both levels too (30 and 31
-checks). Run T15, the same `make signoff` at commit 2957201, gave the same
-verdicts on the same layout; T16 adds the test-mode run to the design's own bench, a check of every
-line index after a frame-base change, and the ECO stage's dated copies. The summary
-lines of both levels' runs are in [runs/signoff_T16.txt](runs/signoff_T16.txt),
-and the closure runs in [runs/top_closure.rst](runs/top_closure.rst).
+full-die drop and the power checks' own test. The sign-off command's release
+bars (`signoff run --release`), run on T17's build in the same checkout, gave
+SIGNOFF PASS at both levels (30 and 31 checks, the record check among them).
+T17's layout, netlists and recorded figures are those of T16 (commit 672c208)
+and T15 (2957201), which gave the same verdicts; T17 adds the hand-off step.
+The summary lines of both levels' runs are in
+[runs/signoff_T17.txt](runs/signoff_T17.txt), the hand-off views' list in
+[runs/handoff_T17.txt](runs/handoff_T17.txt), and the closure runs in
+[runs/top_closure.rst](runs/top_closure.rst).
 
 The RTL is frozen from commit b1abe70. It changed twice since, each time for
 a reason from a report recorded in runs/top_closure.rst: at d38f161 for the
@@ -43,8 +48,8 @@ figure that the registered gate enable had raised to 100.1 cycles.
 
 ## Targets and results
 
-Figures are from run T16 at commit 672c208 unless another run is named
-([runs/README.rst](runs/README.rst)); sign-off figures are the sign-off
+Figures are from run T17 at commit e06cff0 (release 1.0), which are the same
+as T16's, unless another run is named ([runs/README.rst](runs/README.rst)); sign-off figures are the sign-off
 command's own, and "own check" marks the project's scripts.
 
 | Target (specification) | Slice | Top |
@@ -80,10 +85,11 @@ the core reset's recovery across the die, which set it in T13, now reads
 Closed:
 
 - Both levels are signed off: SIGNOFF PASS at raster_slice and at
-  scarab_rast from one `make signoff` on a clean checkout (T16 at 672c208,
-  and T15 at 2957201 before it), in func, shift and capture at the slow and
-  fast corners, with every own check passing, and the release bars pass at
-  both levels on T16's build. The slice alone passed in S9, T8, T10, T11 and
+  scarab_rast from one `make signoff` on a clean checkout (T17 at e06cff0,
+  release 1.0, and T16 at 672c208 and T15 at 2957201 before it), in func,
+  shift and capture at the slow and fast corners, with every own check
+  passing, and the release bars pass at both levels on T17's build, as they
+  did on T16's. The slice alone passed in S9, T8, T10, T11 and
   T13 too.
 - The top's size: the limit follows the corrected estimate of 84,500 cells
   (169,000), and the size check passes. The corrected sizes are about 21,500
@@ -94,16 +100,16 @@ Closed:
   group's scan-enable copy, so `scan_out` is constant in capture and
   functional mode, and the sdc check passes in every mode (review row C2).
 - Mutants at the top: 26 of 30 and 20 of 20 in control logic, in T13's,
-  T15's and T16's sign-off runs. Since ae1ecca the test-mode run, which
+  T15's, T16's and T17's sign-off runs. Since ae1ecca the test-mode run, which
   catches mutant 17, is a run of the design's own bench rather than an extra
   bench, so the figure holds at a release too. The slice gives 28 of 30 in
-  T16: the ordering run's check of every line index after a frame-base
+  T16 and T17: the ordering run's check of every line index after a frame-base
   change catches its mutant 17.
 - The top's setup margin: +0.230 ns at slow in func and capture and +0.787 ns
-  in shift in sign-off (T15 and T16), after the registered enable of fill_evict's gate
+  in shift in sign-off (T15 to T17), after the registered enable of fill_evict's gate
   (review row C1), the flow's parasitics at sign-off's corner scale and the
   routed repair margin of 0.1 ns (review row C3). The ECO stage runs at both
-  levels; in T15 and T16 it mended the routed top's two slew misses and added 30 hold
+  levels; in T15 to T17 it mended the routed top's two slew misses and added 30 hold
   buffers, with a clean incremental route.
 - The sustained workload: 100.0 cycles per cached span again after the hold
   of fill_evict's slot phase, readies and check turn (RTL commit b792ce6,
@@ -112,19 +118,23 @@ Closed:
   doc/design_review.rst), each shown to hold on the design by a directed
   check that was seen to fail on a planted bad input.
 - CI (`make ci` through `.ci/run`) passed at a41f4b8, whose build files are
-  those of 672c208, and again at f2ef8cf with the hand-off check's test, each
-  in about 20 minutes, from a clean checkout with an empty HOME.
+  those of 672c208, again at f2ef8cf with the hand-off check's test, and at
+  e06cff0 (release 1.0), each in about 20 minutes, from a clean checkout
+  with an empty HOME.
+- The hand-off views of both levels, built by T17's `make signoff` from a
+  clean checkout of the release commit, and the integration notes that
+  describe them (doc/integration.rst).
 
 Open:
 
 - The flow's timer reads the routed wires 2 to 178 ps worse than sign-off's
-  on the worst endpoints (in T16 the flow's worst setup slack at the top was
+  on the worst endpoints (in T16 and T17 the flow's worst setup slack at the top was
   106 ps below sign-off's), and
   placement and clock-tree repair still time on unscaled estimates, so
   correlation within 20 ps is not reached
   (runs/parasitic_correlation.rst).
 - The sign-off command's rtl check compares 305 of the top's 33,702 points by
-  20,000 random cycles rather than by proof (T16).
+  20,000 random cycles rather than by proof (T16 and T17).
 - The rim distance is the specification's quadratic form, which departs
   from the true distance to the circle by up to 25 of 255 in coverage at
   radius 2 (about 2 at radius 100), as the model test's sweep shows.
@@ -149,9 +159,11 @@ of func, shift and capture, the scan chain table, the top's stagger table and
 group skew report, and the drop reports. It fails on a missing or empty view
 and where a level's LEF, Liberty and netlist list different ports
 (`make handoff-test` shows it failing on bad inputs). doc/integration.rst
-describes each view. On T16's build both levels' views passed that check
-(360 and 361 signal ports). No `make signoff` has yet run with the step in
-it, and no release has been named.
+describes each view, the pin map, the supply taps, the clocks and budgets,
+the reset lengths and the test controller's sequence. In T17, from a clean
+checkout of release 1.0, both levels' views passed that check (360 and 361
+signal ports); their list with sizes is in runs/handoff_T17.txt. The views
+themselves are build products and are not committed.
 
 ## Using it
 
@@ -175,8 +187,7 @@ of each level's last netlist with its RTL. `make signoff` rebuilds both levels
 from a clean checkout to GDS, runs the sign-off command whole on each with
 `--record`, and the scan shift simulations, equivalence, four-state, timing
 and power checks, in lanes with a log each under build/signoff_logs, and last
-`make handoff` (about an hour and a half in T15 and T16, which ran without
-that last step). Other targets: `make slice-final`, `make top-final`, `make model`
+`make handoff` (1 h 23 min in T17). Other targets: `make slice-final`, `make top-final`, `make model`
 (protocol models, outside CI), `make equiv`, `make scan-shift`,
 `make timing-checks`, `make power-checks`, and `make antenna-strict` (the
 stricter antenna check on the top's GDS, 35 minutes on T15's GDS, outside CI and
