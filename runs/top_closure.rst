@@ -497,7 +497,8 @@ Nothing that the layout is built from changed after T16; the commits between
 them added the hand-off step and its views rule, and documents. Both levels'
 final DEFs and routed netlists are byte for byte T16's, and the recorded
 figures in runs/signoff.csv are the same (the file is unchanged). The GDS
-files were merged again and differ in bytes from T16's; they passed the
+files were merged again; with the dates of their library and structure
+records set to zero they are byte for byte T16's, and they passed the
 sign-off command's DRC and LVS checks in this run. Every check line of
 the sign-off runs and every verdict and figure line of the own checks
 (flat timing, group skew and stagger, clock slew, hold buffers, idle power,

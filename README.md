@@ -119,8 +119,8 @@ Closed:
   check that was seen to fail on a planted bad input.
 - CI (`make ci` through `.ci/run`) passed at a41f4b8, whose build files are
   those of 672c208, again at f2ef8cf with the hand-off check's test, and at
-  e06cff0 (release 1.0), each in about 20 minutes, from a clean checkout
-  with an empty HOME.
+  0189089, whose build files are those of release 1.0, each in about 20
+  minutes, from a clean checkout with an empty HOME.
 - The hand-off views of both levels, built by T17's `make signoff` from a
   clean checkout of the release commit, and the integration notes that
   describe them (doc/integration.rst).
