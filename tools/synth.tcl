@@ -38,6 +38,10 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # instantiated clock gates stay, the always-open top gate too
 set_dont_touch [get_cells -hierarchical -filter "ref_name == $::env(SYNTH_CLOCK_GATE)"]
 
+# the ID register's instantiated ties stay, one for each bit, so that metal alone can change the value
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_tiehi"]
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_tielo"]
+
 # the stages guide the equivalence proof of the top; the netlist is the same with or without them
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
