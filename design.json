@@ -8,6 +8,7 @@
     "rtl/wrap/reset_sync.sv",
     "rtl/wrap/sram_2p_256x32.sv",
     "rtl/wrap/sync_2ff.sv",
+    "rtl/wrap/tie_cell.sv",
     "rtl/slice/bank_port.sv",
     "rtl/slice/conflict_check.sv",
     "rtl/slice/lane_coverage.sv",

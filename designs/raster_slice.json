@@ -33,6 +33,7 @@
     "top": "scarab_rast_tb",
     "files": [
       "rtl/top/geom_pkg.sv",
+      "rtl/wrap/tie_cell.sv",
       "rtl/top/arc_stepper.sv",
       "rtl/top/band_register.sv",
       "rtl/top/clock_control.sv",

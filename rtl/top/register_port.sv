@@ -36,6 +36,18 @@ module register_port import raster_pkg::*; (
   localparam logic [7:0] ID = 8'h18;
   localparam logic [31:0] ID_VALUE = 32'h5C4B_0001;
 
+  // One tie cell for each bit of the ID, kept through synthesis and layout, so that a later
+  // revision can change the value in metal alone.
+  logic [31:0] id_value;
+
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_id_bit
+    tie_cell #(
+      .VALUE (ID_VALUE[bit_index])
+    ) u_tie (
+      .value (id_value[bit_index])
+    );
+  end
+
   // register-port side: hold the access, hand it to the core, acknowledge its result.
   // A core reset clears done and the read data together, and a done already on its way through
   // the synchronizer would then acknowledge cleared data. The data is taken when done arrives and
@@ -173,7 +185,7 @@ module register_port import raster_pkg::*; (
       PRIM_COUNT: read_value = prim_count;
       PIXEL_COUNT: read_value = pixel_count;
       MISS_COUNT: read_value = miss_count;
-      ID: read_value = ID_VALUE;
+      ID: read_value = id_value;
       default: read_value = '0;
     endcase
   end
