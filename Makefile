@@ -46,8 +46,8 @@ FLOW_COMMON := flow/common.tcl flow/settings/common.tcl flow/stamp.py tools/tool
 
 .PHONY: all ci signoff synth units floorplan place views pictures congestion clean FORCE formal model model-test \
   raster_slice-equiv scarab_rast-equiv slice-equiv top-equiv equiv equiv-test slice-scan-shift top-scan-shift scan-shift four-state four-state-netlist pipeline-asserts pipeline-asserts-test gate-enable-test \
-  slice-units top-units slice-synth slice-floorplan slice-scan-swap slice-grid slice-global-place slice-stitch slice-place slice-clock-tree slice-global-route slice-route slice-eco slice-final slice-views slice-picture slice-congestion slice-ir-sources \
-  top-synth top-floorplan top-scan-swap top-grid top-global-place top-stitch top-place top-picture top-floorplan-picture top-congestion top-clock-tree top-global-route top-route top-eco top-final top-routed-picture
+  slice-units top-units slice-synth slice-floorplan slice-scan-swap slice-grid slice-global-place slice-spares slice-stitch slice-place slice-clock-tree slice-global-route slice-route slice-eco slice-final slice-views slice-picture slice-congestion slice-ir-sources \
+  top-synth top-floorplan top-scan-swap top-grid top-global-place top-spares top-stitch top-place top-picture top-floorplan-picture top-congestion top-clock-tree top-global-route top-route top-eco top-final top-routed-picture
 
 all: place
 
@@ -99,9 +99,10 @@ $(BUILD)/$(1)/2_1_floorplan.odb: $(BUILD)/$(1)/floorplan.inputs
 $(call layout_stage,$(1),2_2_scan_swap,scan_swap,2_1_floorplan)
 $(call layout_stage,$(1),2_3_power_grid,power_grid,2_2_scan_swap,flow/grid_$(1).tcl)
 $(call layout_stage,$(1),3_1_global_place,global_place,2_3_power_grid)
-$(call layout_stage,$(1),3_2_scan_stitch,scan_stitch,3_1_global_place,$$($(1)_BLOCK_CHAINS))
-$(call layout_stage,$(1),3_3_detail_place,detail_place,3_2_scan_stitch)
-$(call layout_stage,$(1),4_1_clock_tree,clock_tree,3_3_detail_place,constraints/$(1).shift.sdc)
+$(call layout_stage,$(1),3_2_spare_cells,spare_cells,3_1_global_place)
+$(call layout_stage,$(1),3_3_scan_stitch,scan_stitch,3_2_spare_cells,$$($(1)_BLOCK_CHAINS))
+$(call layout_stage,$(1),3_4_detail_place,detail_place,3_3_scan_stitch)
+$(call layout_stage,$(1),4_1_clock_tree,clock_tree,3_4_detail_place,constraints/$(1).shift.sdc)
 $(call layout_stage,$(1),5_1_global_route,global_route,4_1_clock_tree,constraints/$(1).shift.sdc)
 $(call layout_stage,$(1),5_2_detail_route,detail_route,5_1_global_route,constraints/$(1).shift.sdc)
 $(call layout_stage,$(1),5_3_eco,eco,5_2_detail_route,constraints/$(1).shift.sdc)
@@ -121,11 +122,11 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/merge_gds.py $$($(1)_BLOCK
 	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $$@ > $(BUILD)/$(1)/6_2_gds.log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/6_2_gds.log; exit 1)
 
-$(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/3_3_detail_place.odb
-	cp $(BUILD)/$(1)/3_3_detail_place.def $$@
+$(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/3_4_detail_place.odb
+	cp $(BUILD)/$(1)/3_4_detail_place.def $$@
 
 # congestion from a trial global route of the placed design
-$(BUILD)/$(1)/congestion.rpt: $(BUILD)/$(1)/3_3_detail_place.odb flow/congestion.tcl
+$(BUILD)/$(1)/congestion.rpt: $(BUILD)/$(1)/3_4_detail_place.odb flow/congestion.tcl
 	$$(call stage_env,$(1)) $(PNR_RUN) flow/congestion.tcl > $(BUILD)/$(1)/congestion.log 2>&1 || (tail -20 $(BUILD)/$(1)/congestion.log; exit 1)
 
 # picture of a stage's layout, drawn by OpenROAD from its DEF
@@ -162,7 +163,7 @@ slice-equiv: raster_slice-equiv
 top-equiv: scarab_rast-equiv
 equiv: slice-equiv top-equiv
 
-# scan shift through every chain of a level's last database; SCAN_STAGE=3_3_detail_place etc. for an earlier one
+# scan shift through every chain of a level's last database; SCAN_STAGE=3_4_detail_place etc. for an earlier one
 SCAN_STAGE ?= final
 SIM_CELLS = $(addprefix --cells ,$(SIM_MODELS))
 $(BUILD)/%/scan_netlist.v: $(BUILD)/%/$(SCAN_STAGE).odb scripts/write_netlist.tcl
@@ -246,7 +247,8 @@ slice-floorplan: $(SLICE)/2_1_floorplan.odb
 slice-scan-swap: $(SLICE)/2_2_scan_swap.odb
 slice-grid: $(SLICE)/2_3_power_grid.odb
 slice-global-place: $(SLICE)/3_1_global_place.odb
-slice-stitch: $(SLICE)/3_2_scan_stitch.odb
+slice-spares: $(SLICE)/3_2_spare_cells.odb
+slice-stitch: $(SLICE)/3_3_scan_stitch.odb
 slice-place: $(SLICE)/placed.def
 slice-clock-tree: $(SLICE)/4_1_clock_tree.odb
 slice-global-route: $(SLICE)/5_1_global_route.odb
@@ -267,7 +269,8 @@ top-floorplan: $(TOP)/2_1_floorplan.odb
 top-scan-swap: $(TOP)/2_2_scan_swap.odb
 top-grid: $(TOP)/2_3_power_grid.odb
 top-global-place: $(TOP)/3_1_global_place.odb
-top-stitch: $(TOP)/3_2_scan_stitch.odb
+top-spares: $(TOP)/3_2_spare_cells.odb
+top-stitch: $(TOP)/3_3_scan_stitch.odb
 top-place: $(TOP)/placed.def
 top-picture: $(TOP)/placed.png
 top-floorplan-picture: $(TOP)/2_3_power_grid.png
@@ -561,6 +564,65 @@ handoff: $(SLICE)/final.gds $(TOP)/final.gds $(TOP)/scarab_rast.lef $(TOP)/scara
 
 handoff-test:
 	$(PYTHON) scripts/test_handoff.py --out $(BUILD)/handoff_test
+
+# Plain SDC views of every mode and corner, with the clock arrival helper's reference pins written out, and
+# SPEF views whose capacitances carry their corner's scale in a plain unit. scripts/check_handoff_sdc.py then
+# times each plain SDC against its constraints, and each SPEF view against the flow's corner copy, in the
+# open timer. The routed files are read, not rebuilt, so the views can be made from a copy of a build.
+HANDOFF_VIEWS := $(BUILD)/handoff_views
+HANDOFF_CHECK := $(BUILD)/handoff_sdc
+HANDOFF_MODES := func shift capture
+HANDOFF_CORNERS := slow fast
+raster_slice_HANDOFF_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+scarab_rast_HANDOFF_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SLICE)/raster_slice.lef
+handoff_corner = $(if $(filter slow,$(1)),SLOW,FAST)
+handoff_libs = $(CELL_LIB_$(call handoff_corner,$(2))) $(SRAM_LIB_$(call handoff_corner,$(2))) \
+  $(if $(filter scarab_rast,$(1)),$(SLICE)/raster_slice_$(2).lib)
+
+define handoff_spef_view
+$(HANDOFF_VIEWS)/$(1)/$(1)_$(2).spef: $(BUILD)/$(1)/final.spef scripts/scale_spef.py flow/settings/common.tcl
+	mkdir -p $$(@D)
+	$(PYTHON) scripts/scale_spef.py --spef $$< --corner $(2) --settings flow/settings/common.tcl --out $$@
+$(HANDOFF_CHECK)/$(1)_$(2).inputs: FORCE
+	@mkdir -p $$(@D)
+	@$(PYTHON) flow/stamp.py $$@ $(BUILD)/$(1)/final.v $$(call handoff_libs,$(1),$(2)) $$($(1)_HANDOFF_LEFS) scripts/plain_sdc.tcl
+endef
+
+define handoff_sdc_view
+$(HANDOFF_VIEWS)/$(1)/$(1).$(2).$(3).sdc: $(HANDOFF_CHECK)/$(1)_$(3).inputs $(HANDOFF_VIEWS)/$(1)/$(1)_$(3).spef constraints/$(1).$(2).sdc
+	HANDOFF_TOP=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_NETLIST=$(BUILD)/$(1)/final.v \
+	  HANDOFF_LEFS="$$($(1)_HANDOFF_LEFS)" HANDOFF_LIBS="$$(call handoff_libs,$(1),$(3))" \
+	  HANDOFF_SPEF=$(HANDOFF_VIEWS)/$(1)/$(1)_$(3).spef HANDOFF_SDC=constraints/$(1).$(2).sdc HANDOFF_OUT=$$@.part \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/plain_sdc.tcl > $(HANDOFF_CHECK)/$(1).$(2).$(3).log 2>&1 \
+	  || (tail -20 $(HANDOFF_CHECK)/$(1).$(2).$(3).log; exit 1)
+	mv $$@.part $$@
+endef
+
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_view,$(level),$(corner))) \
+  $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_view,$(level),$(mode),$(corner))))))
+handoff_sdc_views = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/$(1)/$(1)_$(corner).spef \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEWS)/$(1)/$(1).$(mode).$(corner).sdc))
+
+handoff_sdc_check = $(PYTHON) scripts/check_handoff_sdc.py --level $(1) --netlist $(BUILD)/$(1)/final.v \
+  $(addprefix --lef ,$($(1)_HANDOFF_LEFS)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(addprefix --lib $(corner)=,$(call handoff_libs,$(1),$(corner))) --corner $(corner)) \
+  $(foreach mode,$(HANDOFF_MODES),--constraints $(mode)=constraints/$(1).$(mode).sdc) \
+  --plain $(HANDOFF_VIEWS)/$(1)/$(1).MODE.CORNER.sdc --handoff-spef $(HANDOFF_VIEWS)/$(1)/$(1)_CORNER.spef \
+  --flow-spef $(BUILD)/$(1)/final_CORNER.spef --signoff-report $(BUILD)/signoff/$(1)/report.json \
+  --openroad "$(OPENROAD)" --jobs $(THREADS) --out $(HANDOFF_CHECK)/$(1)
+
+.PHONY: handoff-sdc handoff-sdc-test
+handoff-sdc:
+	$(MAKE) --no-print-directory -j $(THREADS) $(foreach level,$(LEVELS),$(call handoff_sdc_views,$(level)))
+	@failed=0; \
+	$(call handoff_sdc_check,raster_slice) || failed=1; \
+	$(call handoff_sdc_check,scarab_rast) || failed=1; \
+	exit $$failed
+
+# the check on a small block of its own, with planted faults; it needs no layout
+handoff-sdc-test:
+	$(PYTHON) scripts/test_handoff_sdc.py --lib $(CELL_LIB_SLOW) --lef $(TECH_LEF) --lef $(CELL_LEF) --openroad "$(OPENROAD)" \
+	  --out $(BUILD)/handoff_sdc_test
 
 .PHONY: antenna-strict antenna-strict-test
 antenna-strict:

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage_scenes 3_3_detail_place
+load_stage_scenes 3_4_detail_place
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 

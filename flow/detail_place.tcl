@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 if {$placement_modes eq {func}} {
-  load_stage 3_2_scan_stitch
+  load_stage 3_3_scan_stitch
 } else {
-  load_stage_scenes 3_2_scan_stitch
+  load_stage_scenes 3_3_scan_stitch
 }
 set block [ord::get_db_block]
 
@@ -58,6 +58,6 @@ global_connect
 estimate_parasitics -placement
 report_utilization
 report_design_area
-report_timing_summary [stage_file 3_3_detail_place_timing rpt]
+report_timing_summary [stage_file 3_4_detail_place_timing rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-save_stage 3_3_detail_place
+save_stage 3_4_detail_place

@@ -21,38 +21,61 @@ extract_for_timing 5_3_eco_before
 set before [eco_state]
 report_eco_state before $before
 
-set failing [expr {[dict get $before setup] < $routed_setup_margin || [dict get $before hold] < 0.0
-  || [dict get $before slew] > 0 || [dict get $before capacitance] > 0}]
-if {!$failing} {
-  puts "eco: nothing fails, database unchanged"
-  # file copy keeps the source's date, which is older than this stage's input stamp, so make would
-  # run the stage again at every call: the copies get the time they were written
+proc below_margin {state} {
+  return [expr {[dict get $state setup] < $::routed_setup_margin || [dict get $state hold] < 0.0
+    || [dict get $state slew] > 0 || [dict get $state capacitance] > 0}]
+}
+
+proc violating {state} {
+  return [expr {[dict get $state setup] < 0.0 || [dict get $state hold] < 0.0
+    || [dict get $state slew] > 0 || [dict get $state capacitance] > 0}]
+}
+
+# file copy keeps the source's date, which is older than this stage's input stamp, so make would
+# run the stage again at every call: the copies get the time they were written
+proc keep_routed_database {} {
   foreach extension {odb def} {
     file copy -force [stage_file 5_2_detail_route $extension] [stage_file 5_3_eco $extension]
     file mtime [stage_file 5_3_eco $extension] [clock seconds]
   }
-  puts "eco: [expr {[clock seconds] - $started}] s"
+  puts "eco: [expr {[clock seconds] - $::started}] s"
   exit
 }
 
-# sizing and buffers on the routed design; fill comes out first so that cells can move
-remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $routed_setup_margin
-detailed_placement -max_displacement $place_max_displacement
-check_placement -verbose
-global_route -end_incremental
-detailed_route -output_drc [stage_file 5_3_eco_drc rpt] -verbose 1
+if {![below_margin $before]} {
+  puts "eco: nothing fails, database unchanged"
+  keep_routed_database
+}
 
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
+# Sizing and buffers on the routed design, in up to two rounds; fill comes out first so that cells
+# can move. The rerouted nets can cost more than repair gained (run T18 at the top went from +0.058
+# to -0.003 ns), so a round that leaves a violation where the routed database had none is dropped.
+set state $before
+for {set round 1} {$round <= 2 && [below_margin $state]} {incr round} {
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $routed_setup_margin
+  detailed_placement -max_displacement $place_max_displacement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc [stage_file 5_3_eco_drc rpt] -verbose 1
+
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
+  extract_for_timing 5_3_eco
+  set state [eco_state]
+  report_eco_state "round $round" $state
+}
+if {[violating $state] && ![violating $before]} {
+  puts "eco: the repair left a violation that the routed database did not have, routed database kept"
+  keep_routed_database
+}
+
 drt::check_drc -output_file [stage_file 5_3_eco_drc rpt]
 check_antennas -report_file [stage_file 5_3_eco_antennas rpt]
-
-extract_for_timing 5_3_eco
-report_eco_state after [eco_state]
+report_eco_state after $state
 report_hold_buffers
 report_utilization
 report_timing_summary [stage_file 5_3_eco_timing rpt]

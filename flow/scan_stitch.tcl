@@ -1,13 +1,14 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # chains follow the flops' places after the first global placement
-load_stage 3_1_global_place
+load_stage 3_2_spare_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
 set scan_members {}
 set scan_enable_nets {}
 source [stage_file 2_2_scan_groups tcl]
+source [stage_file 3_2_spare_cells_scan tcl]
 
 proc output_net {inst} {
   set iterm [$inst findITerm Q]
@@ -254,4 +255,4 @@ puts $chain_file [join $chain_lines "\n"]
 close $chain_file
 
 report_utilization
-save_stage 3_2_scan_stitch
+save_stage 3_3_scan_stitch

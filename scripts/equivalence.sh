@@ -14,9 +14,9 @@ else
   # the last netlist: each stage counts only if it is not older than the one before, so a stage
   # left over from an earlier run is passed over. From the scan swap until the chains are stitched
   # the scan flops' test inputs are open, which the proof refuses, so those stages are passed over too.
-  stages=(2_1_floorplan 2_2_scan_swap 2_3_power_grid 3_1_global_place 3_2_scan_stitch 3_3_detail_place
+  stages=(2_1_floorplan 2_2_scan_swap 2_3_power_grid 3_1_global_place 3_2_spare_cells 3_3_scan_stitch 3_4_detail_place
     4_1_clock_tree 5_1_global_route 5_2_detail_route 5_3_eco)
-  unstitched=" 2_2_scan_swap 2_3_power_grid 3_1_global_place "
+  unstitched=" 2_2_scan_swap 2_3_power_grid 3_1_global_place 3_2_spare_cells "
   previous=$BUILD_DIR/synth.v
   [ -f "$previous" ] || { echo "equivalence of $level: FAILED, no synthesized netlist $previous" >&2; exit 1; }
   last=$previous

@@ -36,11 +36,35 @@ set scan_map {
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 set clock_gate_cell sg13g2_lgcp_1
+set clock_gate_output GCLK
 # a clock mux passes its test-mode input in shift
 set clock_mux_test_input A1
 set scan_out_gate sg13g2_and2_1
 set scan_out_enable test_mode
 set synchronizer_first_stage {*.meta*}
+
+# Spare module: the cells that both levels' netlists use most, as kind, cell and count, so that
+# a change of a few gates and a register can come from one or two modules. The diodes serve a
+# rerouted spare input or a new long load, and are left unconnected.
+set spare_module {
+  inv sg13g2_inv_1 2
+  nand2 sg13g2_nand2_1 2
+  nor2 sg13g2_nor2_1 2
+  a22oi sg13g2_a22oi_1 2
+  a21oi sg13g2_a21oi_1 1
+  o21ai sg13g2_o21ai_1 1
+  mux2 sg13g2_mux2_1 1
+  xnor2 sg13g2_xnor2_1 1
+  xor2 sg13g2_xor2_1 1
+  buf sg13g2_buf_2 1
+  flop sg13g2_sdfrbpq_1 1
+  diode sg13g2_antennanp 2
+}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+# farthest row point from a module at insertion, inside the 150 um that the check allows a cell
+set spare_reach 140.0
+set kept_ties {}
 
 # scan stitch: serpentine over strips of four rows
 set scan_strip_height 15.12

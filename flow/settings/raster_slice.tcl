@@ -26,3 +26,6 @@ set place_density 0.66
 set macro_clock_pins {A_CLK B_CLK}
 set macro_clock_lead 1.0
 set macro_hold_margin 0.1
+
+# spare modules: an even grid of at most this pitch over each region of rows
+set spare_pitch 180.0

@@ -78,3 +78,9 @@ set macro_clock_pins {}
 
 # antennas: the slice's abstract has no antenna areas
 set antenna_guard_blocks {raster_slice}
+
+# spare modules: an even grid of at most this pitch over each region of rows
+set spare_pitch 170.0
+
+# the ID register's own ties, one for each bit
+set kept_ties {u_register_port.g_id_bit*}
