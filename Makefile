@@ -388,6 +388,30 @@ timing-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
+# spare cells on each level's final layout, against the insertion list of the stage that placed them:
+# share of the standard-cell area, reach of every logic cell, and the ID register's own ties at the top
+SPARE_SHARE := --min-share 1.0 --max-share 2.0
+SPARE_DISTANCE := 150
+SPARE_ID := --id-ties 'u_register_port\.g_id_bit\[[0-9]+\]\.u_tie\..*' --id-count 32 --id-near 'u_register_port\..*' \
+  --id-max-distance 250
+spare_args = --level $(1) --def $(BUILD)/$(1)/final.def --list $(BUILD)/$(1)/spare_cells.tsv \
+  --chains $(BUILD)/$(1)/scan_chains.tsv --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $($(1)_BLOCK_LEFS) \
+  $(SPARE_SHARE) --max-distance $(SPARE_DISTANCE)
+SPARE_TEST_TOP ?=
+
+.PHONY: spare-cells spare-cells-test
+spare-cells: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def $(BUILD)/$(level)/spare_cells.tsv)
+	@failed=0; \
+	$(PYTHON) scripts/check_spare_cells.py $(call spare_args,raster_slice) || failed=1; \
+	$(PYTHON) scripts/check_spare_cells.py $(call spare_args,scarab_rast) $(SPARE_ID) || failed=1; \
+	exit $$failed
+
+# planted faults that the spare-cell check must catch, on copies of the routed slice (and the top with SPARE_TEST_TOP=1)
+spare-cells-test: $(SLICE)/final.def $(SLICE)/spare_cells.tsv
+	$(PYTHON) scripts/test_check_spare_cells.py $(call spare_args,raster_slice) --out $(BUILD)/spare_cells_test \
+	  $(if $(SPARE_TEST_TOP),--top scarab_rast --top-def $(TOP)/final.def --top-list $(TOP)/spare_cells.tsv \
+	  --top-chains $(TOP)/scan_chains.tsv --top-lef $(scarab_rast_BLOCK_LEFS) $(SPARE_ID))
+
 # power checks: idle power, each level's static drop in the shift workload, and the whole die's drop
 # with both levels' grids; the top runs on its latest database, routed or not
 POWER := $(BUILD)/power_checks
@@ -470,7 +494,8 @@ signoff:
 	( step 2_slice_signoff signoff run -j $(SIGNOFF_JOBS) --record signoff/raster_slice.toml ) & slice_signoff=$$!; \
 	step 2_top_flow $(MAKE) top-final top-routed-picture; \
 	( step 3_checks $(MAKE) scan-shift; step 3_checks $(MAKE) equiv; step 3_checks $(MAKE) four-state four-state-netlist; \
-	  step 3_checks $(MAKE) timing-checks; step 3_checks $(MAKE) formal pipeline-asserts ) & checks=$$!; \
+	  step 3_checks $(MAKE) timing-checks; step 3_checks $(MAKE) formal pipeline-asserts; \
+	  step 3_checks $(MAKE) spare-cells ) & checks=$$!; \
 	( step 3_power $(MAKE) power-checks ) & power=$$!; \
 	wait $$slice_signoff; \
 	step 3_top_signoff signoff run -j $(SIGNOFF_JOBS) --record signoff/scarab_rast.toml; \
@@ -482,8 +507,9 @@ signoff:
 # what CI runs at every landing: the locked limits, the bench, the own checks' tests, the flow at full size
 # through detailed routing and the ECO stage at both levels, the early sign-off of each level on its placed DEF (or its netlist
 # where it is not placed), the floorplan and scan targets, router markers and negative slack of each routed
-# level unless signoff/pending lists them, and the slice's ir sources against its floorplan. Every step runs,
-# and the target fails at the end if any did.
+# level unless signoff/pending lists them, the slice's ir sources against its floorplan, and the spare cells of
+# both routed levels with the planted faults of their check. Every step runs, and the target fails at the end
+# if any did.
 # the checks that need no layout run beside the flow, the sign-off command on four jobs
 CI_SIGNOFF_JOBS := 4
 raster_slice_CI_ROUTE := yes
@@ -525,6 +551,7 @@ ci:
 	$(foreach level,$(LEVELS),$(call ci_level,$(level))) \
 	run $(PYTHON) scripts/ir_sources.py --lef $(TECH_LEF) --check; \
 	if [ -f $(SLICE)/final.odb ]; then run $(MAKE) slice-scan-shift; fi; \
+	if [ -f $(SLICE)/final.def ] && [ -f $(TOP)/final.def ]; then run $(MAKE) spare-cells; run $(MAKE) spare-cells-test SPARE_TEST_TOP=1; fi; \
 	for level in $(LEVELS); do run $(MAKE) $$level-equiv; done; \
 	run $(MAKE) equiv-test; \
 	wait $$checks || failed="$$failed\n  the checks lane"; \
