@@ -544,6 +544,7 @@ ci:
 	  run $(MAKE) pipeline-asserts-test; \
 	  run $(MAKE) gate-enable-test; \
 	  run $(MAKE) handoff-test; \
+	  run $(MAKE) handoff-sdc-test; \
 	  run bash scripts/test_check_floorplan.sh; \
 	  run bash scripts/test_check_route.sh; \
 	  run $(MAKE) timing-checks-test; \
@@ -564,17 +565,19 @@ clean:
 # antenna check with a diode counted only from the metal that joins it, on the routed top
 # hand-off views of both levels from the final databases, one folder a level, checked by scripts/handoff.py:
 # it fails on a missing or empty view and where the abstract, the Liberty models and the netlist list different
-# ports. The drop reports are the sign-off runs' ir items and the power lane's drop lines of make signoff, so
+# ports. The SDC and SPEF views are the plain ones below, read back by their own check first. The drop reports are the sign-off runs' ir items and the power lane's drop lines of make signoff, so
 # it runs after make signoff in the same build; the group skew and stagger reports come from the timing sessions
 HANDOFF := $(BUILD)/handoff
-handoff_common = --view $(1).v=$(BUILD)/$(1)/final.v --view $(1)_slow.spef=$(BUILD)/$(1)/final_slow.spef \
-  --view $(1)_fast.spef=$(BUILD)/$(1)/final_fast.spef --view $(1).lef=$(BUILD)/$(1)/$(1).lef \
+handoff_common = --view $(1).v=$(BUILD)/$(1)/final.v --view $(1).lef=$(BUILD)/$(1)/$(1).lef \
   --view $(1)_slow.lib=$(BUILD)/$(1)/$(1)_slow.lib --view $(1)_fast.lib=$(BUILD)/$(1)/$(1)_fast.lib \
-  $(foreach mode,func shift capture,--view $(1).$(mode).sdc=constraints/$(1).$(mode).sdc) \
+  $(foreach corner,$(HANDOFF_CORNERS),--view $(1)_$(corner).spef=$(HANDOFF_VIEWS)/$(1)/$(1)_$(corner).spef \
+    $(foreach mode,$(HANDOFF_MODES),--view $(1).$(mode).$(corner).sdc=$(HANDOFF_VIEWS)/$(1)/$(1).$(mode).$(corner).sdc)) \
+  --view spare_cells.tsv=$(BUILD)/$(1)/spare_cells.tsv --report handoff_sdc_check.txt=$(HANDOFF_CHECK)/$(1)/report.txt \
   --lef $(1).lef --lib $(1)_slow.lib --lib $(1)_fast.lib --netlist $(1).v --chains $(BUILD)/$(1)/scan_chains.tsv
 .PHONY: handoff handoff-test
 handoff: $(SLICE)/final.gds $(TOP)/final.gds $(TOP)/scarab_rast.lef $(TOP)/scarab_rast_slow.lib $(TOP)/scarab_rast_fast.lib \
   $(foreach level,$(LEVELS),$(call timing_sessions,$(level),shift))
+	$(MAKE) --no-print-directory handoff-sdc
 	mkdir -p $(HANDOFF)
 	grep -h -e '^shift ir: ' -e '^die ir: ' $(SIGNOFF_LOGS)/3_power.log > $(HANDOFF)/ir_own_checks.txt
 	groups="$(raster_slice_GROUPS)"; $(PYTHON) scripts/check_group_skew.py --level raster_slice --data $(TIMING)/raster_slice \
