@@ -347,3 +347,107 @@ and the last whole set of them is run T16's (``make signoff`` at commit
      - ``+test=workload``, which gives 100.0 cached-span and 2,324.0
        first-touch cycles again, and the goals check of the top's sign-off
        run, which passed in T15; ``own_slot_free`` in every bench run
+
+
+Release 1.1
+===========
+
+Release 1.1 adds spare cells at both levels and corrects the hand-off views.
+Its plan was reviewed against the requirements, the plan and the project at
+release 1.0, working its cases through the flow scripts, and V1 to V5 are the
+cases found there. H1 to H3 are the faults of release 1.0's hand-off that the
+release corrects. Each row names the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - The hand-off SDC views were copies of the constraints, which source
+       the sign-off command's helper by its install path and call its
+       arrival procedure, and only the helper set the propagated clocks. A
+       chip team's timer has neither.
+     - serious
+     - Each mode's SDC is written for each corner by the open timer after
+       the constraints, with the reference pins, values and
+       set_propagated_clock written out and nothing sourced.
+     - ``make handoff-sdc``, which fails on a sourced file or a missing
+       object, and ``make handoff-sdc-test``, which plants both
+   * - H2
+     - The slow and fast SPEF views carried the corner's capacitance scale
+       only in a C_UNIT of 1.12 and 0.88 pF, which a reader can miss.
+     - serious
+     - Each corner's SPEF holds its capacitances scaled, with a unit of
+       1 pF. The integration notes give the relation to the extraction
+       rules.
+     - ``make handoff-sdc``, which holds the SPEF views to the flow's corner
+       parasitics within 1 ps, and ``make handoff-sdc-test`` with a SPEF
+       scaled twice and one in the old unit
+   * - H3
+     - The README called release 1.0 a tag, which does not reach the
+       repository that a chip team receives.
+     - minor
+     - Each release is named by its commit and its run.
+     - the README's status and release table
+   * - V1
+     - A check of the hand-off SDC against a figure of the flow's timer is
+       not reproduced by a fresh session, which reads the same SPEF up to
+       0.2 ns worse than sign-off's, and a worst slack on an internal path
+       would match even with a wrong reference pin on every port.
+     - serious
+     - The constraints (with the helper) and the plain SDC are timed in two
+       single-corner sessions of the same timer on the same netlist, SPEF
+       and Liberty models, and every port's and endpoint's worst setup and
+       hold slack and the totals must agree within 1 ps. The plain files
+       carry set_propagated_clock. The gap to sign-off is recorded apart.
+     - ``make handoff-sdc`` at both levels, every mode and both corners, and
+       ``make handoff-sdc-test`` with a moved reference pin, a changed
+       budget and a missing set_propagated_clock
+   * - V2
+     - A dont_touch spare flop stops the scan stitch, which connects its scan
+       input and a new output net, and the tree builder, which moves its
+       clock pin.
+     - serious
+     - Only combinational spares, their ties and tie nets are dont_touch.
+       Spare flops are fixed and left free, and the spare-cell check compares
+       every spare's cell, place, orientation and inputs with the insertion
+       list.
+     - ``make spare-cells`` and ``make spare-cells-test`` (a moved, resized,
+       rotated or rewired spare), the scan shift simulation through the
+       spare flops
+   * - V3
+     - The ID value was a constant that synthesis folds into the read mux,
+       and the tie repair of detailed placement replaces and renames every
+       tie that is not dont_touch.
+     - serious
+     - Each bit's tie is instantiated behind ``tie_cell``, kept by synthesis,
+       and set dont_touch with its net before that repair.
+     - ``make spare-cells``, which finds all 32 ties by name with one load
+       each near the register port, its test with a missing tie and one of
+       two loads, and ``+test=registers``, which reads the ID
+   * - V4
+     - The slice cannot stay at 62.37% with its spares, since the outline is
+       locked, and the top's band rows were already about 82% full.
+     - minor
+     - The outlines stay. The slice rises to 63.12%, inside the
+       specification's 60 to 64%, and the top's spares stay near 1%, its row
+       fill rising from 81.89% to 82.14%.
+     - the floorplan check of the placed slice, the flow's utilization
+       reports, ``make spare-cells`` (share within 1 to 2%)
+   * - V5
+     - The spare modules held no antenna diode, a base-layer cell that a
+       rerouted spare input or a new load of a slice output may need.
+     - minor
+     - Every module holds two unconnected ``sg13g2_antennanp``.
+     - ``make spare-cells``, against the insertion list
+
+The job plan also kept the test inputs unchanged while its own planted-fault
+inputs belong in tests/cases. The bench cases and the model are unchanged,
+and the planted-fault tests of the spare-cell and SDC checks write their bad
+inputs from the built layouts or from a small block of their own, so they
+commit none.

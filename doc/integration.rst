@@ -229,12 +229,23 @@ holds a file VIEWS.txt that lists every view with its size.
    * - netlist (LEVEL.v)
      - routed Verilog netlist with the scan chains stitched
    * - SPEF (LEVEL_slow.spef, LEVEL_fast.spef)
-     - extracted parasitics at the slow and the fast corner; the two files
-       hold the same values and differ in their capacitance unit line,
-       1.12 pF at slow and 0.88 pF at fast, which carries the corner's
-       capacitance scale, so a reader must honour that line
-   * - SDC (LEVEL.func.sdc, LEVEL.shift.sdc, LEVEL.capture.sdc)
-     - the block's constraints for each mode
+     - extracted parasitics at the slow and the fast corner, in a
+       capacitance unit of 1 pF, with every capacitance already scaled to
+       its corner
+   * - SDC (LEVEL.MODE.slow.sdc, LEVEL.MODE.fast.sdc, for MODE func, shift
+       and capture)
+     - plain SDC of each mode at each corner, with the clocks, the port
+       budgets against their reference pins, the case analysis, the
+       exceptions and set_propagated_clock written out, and nothing
+       sourced; the reasons for the exceptions stand in the project's
+       constraints
+   * - spare cells (spare_cells.tsv)
+     - every spare cell with its cell, place, orientation, module and input
+       nets, as listed under Spare cells
+   * - SDC read-back (handoff_sdc_check.txt)
+     - the comparison of the plain SDC with the project's constraints and of
+       the SPEF views with the flow's corner parasitics, mode by mode and
+       corner by corner
    * - chains (scan_chains.tsv)
      - for each chain its group, its ``scan_in`` and ``scan_out`` bit, its
        length and its first and last flop
@@ -251,6 +262,26 @@ holds a file VIEWS.txt that lists every view with its size.
 ``make handoff`` fails on a missing or empty view, and when the abstract, the
 two Liberty models and the netlist of a level do not list the same signal
 ports. ``make handoff-test``, part of CI, shows it failing on such inputs.
+
+The flow extracts each level once with the platform's extraction rules for
+IHP SG13G2, at their nominal values, and times the slow corner with every
+capacitance 1.12 times the extracted value and the fast corner with 0.88
+times, resistance unchanged, as the sign-off command does. The SPEF views hold
+those scaled values. An integrator who extracts the layout again with the
+kit's own corner rules will read other figures.
+
+The reference pins of the port budgets are the register clock pins nearest
+the mean clock arrival at the routed layout, and they differ between the
+corners, so each corner has its own SDC. Before the views are gathered,
+``make handoff-sdc`` times every mode and corner of each level in two
+single-corner sessions of the open timer, one with the project's constraints
+and one with the plain SDC, on the same netlist, Liberty models and SPEF view,
+and fails if the worst setup or hold slack of any port or endpoint, or the
+worst or total negative slack, differs by more than 1 ps. The same sessions
+read the flow's own corner parasitics and hold the SPEF views to them within
+1 ps. The check also fails on an SDC that sources a file or names a missing
+object, and ``make handoff-sdc-test``, part of CI, shows it failing on such
+inputs.
 
 
 Supply
@@ -346,3 +377,41 @@ west to east in this order: ``fill_req_valid``, ``fill_req_ready``,
 ``scan_out`` (3), ``flush_req``, ``flush_done``, ``busy``, ``evict_valid``,
 ``evict_ready``, ``evict_y`` (11), ``evict_line`` (6), ``evict_word`` (2),
 ``evict_data`` (64). Its supply pins are on TopMetal1.
+
+
+Spare cells
+===========
+
+Both levels carry spare modules for a later change in the metal layers alone
+(Specification, section Spare cells). The view spare_cells.tsv of each level
+lists every spare cell with its instance name, cell, lower left corner in the
+level's own coordinates, orientation, module number and input nets, as the
+flow placed it. The slice holds 26 modules and the top 75, 19 cells each:
+two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two
+``sg13g2_a22oi_1``, one each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+``sg13g2_mux2_1``, ``sg13g2_xnor2_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_2``
+and ``sg13g2_sdfrbpq_1``, a tie pair and two ``sg13g2_antennanp`` diodes. No
+logic cell lies more than 150 um from a module.
+
+A metal-only change keeps every cell in its place and changes only wires and
+vias. It may use any spare cell of the list.
+
+* A combinational spare is taken into use by cutting its inputs from the
+  module's tie-low net and connecting them to the new function's nets; its
+  output is open until then. Unused inputs of a used gate stay on the tie
+  nets of its module.
+* A spare flop already sits on its group's scan chain, with its scan input
+  and output and its scan enable connected, so a flop taken into use stays
+  scanned. D and RESET_B are cut from the tie nets. Its clock is its group's
+  clock behind the group's root gate, and a function on one of the top's unit
+  clocks needs its clock pin moved to that unit gate's net, which changes the
+  clock tree and needs the tree's timing signed off again.
+* A diode goes on a rerouted spare input or a new long load where the
+  antenna check asks for one.
+* The ID register's value 0x5C4B0001 comes from 32 tie cells, one for each
+  bit (``u_register_port.g_id_bit[i].u_tie``), each with one load near the
+  register port. A bit is changed by moving its load to a tie of the other
+  value, the tie pair of the nearest spare module.
+
+Every change is timed and checked again at both levels, and a change in the
+slice applies to all four copies.

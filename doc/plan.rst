@@ -1151,6 +1151,149 @@ grid. The top's pins are on the edges given in the Integration Notes, section
 Pins. All of a slice's signal pins are on its north edge.
 
 
+Spare cells
+===========
+
+Both levels carry spare cells, so that a later functional change of a few
+gates and a register or two can be made in the metal layers alone. The spares
+stand in modules, and one module, or two neighbouring ones, holds what such a
+change needs.
+
+.. list-table:: Spare module
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Cell
+     - Count
+     - Reason
+   * - ``sg13g2_inv_1``
+     - 2
+     - most used cell of the top, third of the slice
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - among the five most used gates of both netlists
+   * - ``sg13g2_a22oi_1``
+     - 2
+     - most used gate of the slice, third of the top
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - the common AND-OR and OR-AND forms of both netlists
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a changed select or a held value
+   * - ``sg13g2_xnor2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - compares and sums, used 4,336 and 2,565 times at the top
+   * - ``sg13g2_buf_2``
+     - 1
+     - a repeater on a rerouted net
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - the design's scan flop with reset, the scan twin of
+       ``sg13g2_dfrbpq_1``, which holds nearly every register
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - the module's constants
+   * - ``sg13g2_antennanp``
+     - 2
+     - for a rerouted spare input or a new long load, left unconnected
+
+The counts follow the synthesized netlists of release 1.0. A module holds 19
+cells, 225.0 um2 and 59.5 um of one row.
+
+Placement
+---------
+
+The flow places the modules after the first global placement and fixes them
+there, so detailed placement legalizes the logic around them and the stitch
+takes their flops into the chains. The rows form rectangles of equal extent,
+and each rectangle gets an even grid of points no further apart than the
+level's pitch, 180 um in the slice and 170 um at the top. A module is centred
+on each point in the nearest row that holds it. The farthest point of a row
+then lies half a grid diagonal from a module, 123 um in the slice's columns
+and 111 um in the top's band, and the stage adds a module wherever a row
+point would still lie over 140 um from one. No cell may lie over 150 um from
+a module.
+
+.. list-table:: Spare modules, run T18
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Slice
+     - Top
+   * - regions and grids
+     - north 909.6 x 533.0 um, 6 x 3; columns A and B 171.8 x 706.9 um, 1 x 4
+       each
+     - band 3,741.6 x 449.8 um, 23 x 3; strip between the SRAM pairs
+       870.2 x 151.2 um, 6 x 1
+   * - modules, cells
+     - 26, 494
+     - 75, 1,425
+   * - spare area, share of the standard cells
+     - 5,850 um2, 1.27%
+     - 16,874 um2, 1.13%
+   * - farthest logic cell from a module
+     - 121.6 um
+     - 111.1 um
+
+The top keeps near 1 percent, since its band rows were already 81.9 percent
+full at release 1.0. With the outlines unchanged the spares raise the slice's
+utilization from 62.37 to 63.12 percent and the top's row fill from 81.89 to
+82.14 percent (T18).
+
+Connections
+-----------
+
+Every input of a combinational spare is on its module's tie-low net, and no
+output is connected. The spare flop takes D from the tie-low net and RESET_B
+from the tie-high net, so it never resets, its clock from its group's clock
+behind the root gate (the slice's ``clk``, which the slice's root gate at the
+top drives, and at the top the top gate's output), and SCE from its group's
+scan enable. The stitch orders the spare flops into their group's chains with
+the other registers, so they are shifted and tested with the rest and a spare
+flop taken into use is already on a chain. The spare flops lengthen the
+slice's chains from 1,293, 1,293 and 1,292 to 1,302, 1,302 and 1,300 flops,
+and the top's from 2,607, 2,607, 2,607 and 2,606 to 2,626, 2,626, 2,626 and
+2,624 (T18). The stagger is unchanged. The spare flops sit behind their root
+gates, so they are clocked only when their group is, and idle power keeps its
+figure. The diodes' pins are unconnected.
+
+Combinational spares, the tie cells and the tie nets are dont_touch, so no
+repair sizes, moves or uses them, the routed ECO stage included. The spare
+flops are fixed but not dont_touch, because the stitch connects their scan
+input and output and the tree builder their clock pin, and the database
+refuses both on a dont_touch instance. The insertion list of each level
+records every spare's cell, place, orientation and input nets. The project's
+spare-cell check compares the final layout with it and measures the share and
+the distance.
+
+ID register
+-----------
+
+Each of the ID register's 32 bits comes from a tie cell of its own,
+instantiated behind the ``tie_cell`` wrapper in ``register_port``, so that a
+later revision can change the value 0x5C4B0001 in metal by swapping ties. Synthesis
+keeps the 32 ties with one load each, the read mux of the bit. The spare stage
+sets them and their nets dont_touch, before the tie repair of detailed
+placement, which would otherwise replace and rename them. On the routed top of
+T18 they lie within 173 um of the centroid of the register port's registers.
+
+Checks with spare cells
+-----------------------
+
+The spare cells are not in the RTL or the synthesized netlist. Equivalence is
+proved in functional mode, with ``scan_en`` and the scan-enable pins low. A
+spare flop then loads the constant at its D pin, and its output reaches only
+the next chain element's scan input, which is not selected, so no compared
+point sees a spare. The combinational spares drive nothing. The gate-level
+runs of the bench hold the scan inputs low as well, and the scan shift
+simulation shifts through the spare flops with every other chain element. The
+layout checks, the drop analyses and the power figures include the spares as
+placed cells. Mutants are drawn from the RTL and are not affected by the
+spares.
+
+
 Power grid and IR drop
 ======================
 
