@@ -391,7 +391,7 @@ def run(options):
             lines.append(f"{mode} {corner}: worst setup {shown(setup)} ns, worst hold {shown(hold)} ns; sessions took "
                          f"{constraints[1]:.0f} s and {plain[1]:.0f} s")
             if figures:
-                own = {check: figures.get(f"{check}_slack_{mode}_{corner}_ns") for check in ("setup", "hold")}
+                own = {check: sign_off_figure(figures, check, mode, corner) for check in ("setup", "hold")}
                 gap_lines.append(f"{mode} {corner}: " + ", ".join(
                     f"{check} {value:.4f} here, {own[check]:.4f} at sign-off, gap {value - own[check]:+.4f}"
                     if own[check] is not None and value is not None else f"{check} {shown(value)} here, no sign-off figure"
@@ -400,6 +400,17 @@ def run(options):
     (options.out / "report.txt").write_text("\n".join(report) + "\n")
     print("\n".join(lines + gap_lines))
     return failures
+
+
+# sign-off names each corner after its library, as in setup_slack_func_slow_1p08V_125C_ns
+def sign_off_figure(figures, check, mode, corner):
+    names = [name for name in figures
+             if name == f"{check}_slack_{mode}_{corner}_ns"
+             or (name.startswith(f"{check}_slack_{mode}_{corner}_") and name.endswith("_ns"))]
+    if len(names) != 1:
+        return None
+    value = figures[names[0]]
+    return value.get("value") if isinstance(value, dict) else value
 
 
 if __name__ == "__main__":

@@ -215,9 +215,9 @@ def main():
     if "at_mean_arrival" in written or re.search(r"^\s*source\b", written, re.M):
         failures.append("the plain SDC still calls the helper")
 
-    # made-up sign-off figures, for the gap line
+    # made-up sign-off figures, named after the library corner as sign-off names them, for the gap line
     report = out / "report.json"
-    report.write_text('{"figures": {"setup_slack_func_slow_ns": 1.0, "hold_slack_func_slow_ns": 0.0}}\n')
+    report.write_text('{"figures": {"setup_slack_func_slow_1p08V_125C_ns": 1.0, "hold_slack_func_slow_1p08V_125C_ns": 0.0}}\n')
 
     def check(name, sdc_text, spef_text=None):
         folder = out / name
