@@ -356,7 +356,9 @@ Release 1.1 adds spare cells at both levels and corrects the hand-off views.
 Its plan was reviewed against the requirements, the plan and the project at
 release 1.0, working its cases through the flow scripts, and V1 to V5 are the
 cases found there. H1 to H3 are the faults of release 1.0's hand-off that the
-release corrects. Each row names the check or run that covers it.
+release corrects. Each row names the check or run that covers it. The checks
+ran in run T19 (``make signoff`` from a clean checkout of the release commit
+a57ea7e), and the planted-fault tests in CI at the same commit.
 
 .. list-table::
    :header-rows: 1

@@ -1215,7 +1215,7 @@ and 111 um in the top's band, and the stage adds a module wherever a row
 point would still lie over 140 um from one. No cell may lie over 150 um from
 a module.
 
-.. list-table:: Spare modules, run T18
+.. list-table:: Spare modules, runs T18 and T19
    :header-rows: 1
    :widths: 28 36 36
 
@@ -1240,7 +1240,7 @@ a module.
 The top keeps near 1 percent, since its band rows were already 81.9 percent
 full at release 1.0. With the outlines unchanged the spares raise the slice's
 utilization from 62.37 to 63.12 percent and the top's row fill from 81.89 to
-82.14 percent (T18).
+82.14 percent (T18 and T19).
 
 Connections
 -----------
@@ -1255,9 +1255,16 @@ the other registers, so they are shifted and tested with the rest and a spare
 flop taken into use is already on a chain. The spare flops lengthen the
 slice's chains from 1,293, 1,293 and 1,292 to 1,302, 1,302 and 1,300 flops,
 and the top's from 2,607, 2,607, 2,607 and 2,606 to 2,626, 2,626, 2,626 and
-2,624 (T18). The stagger is unchanged. The spare flops sit behind their root
-gates, so they are clocked only when their group is, and idle power keeps its
-figure. The diodes' pins are unconnected.
+2,624 (T18 and T19). The stagger table is unchanged. The spare flops sit behind their root
+gates, so they are clocked only when their group is. The slice's gate closes
+when the slice is idle, and the slice's idle power stays at 0.0 percent of
+its workload's. The top gate stays open in func mode, so the top's 75 spare
+flops and their clock branches run while the block idles. The top's idle
+power rose from 7.9 to 9.1 percent of its workload's (T17 against T19),
+inside the specification's 15 percent, and the spare flops alone take 0.50 mW
+of the 8.69 mW that the top draws at idle in T19. A unit gate below the top gate would
+have kept them stopped, but a spare flop then serves only that unit's
+function. The diodes' pins are unconnected.
 
 Combinational spares, the tie cells and the tie nets are dont_touch, so no
 repair sizes, moves or uses them, the routed ECO stage included. The spare
@@ -1277,7 +1284,7 @@ later revision can change the value 0x5C4B0001 in metal by swapping ties. Synthe
 keeps the 32 ties with one load each, the read mux of the bit. The spare stage
 sets them and their nets dont_touch, before the tie repair of detailed
 placement, which would otherwise replace and rename them. On the routed top of
-T18 they lie within 173 um of the centroid of the register port's registers.
+T18 and T19 they lie within 173 um of the centroid of the register port's registers.
 
 Checks with spare cells
 -----------------------
@@ -1286,12 +1293,23 @@ The spare cells are not in the RTL or the synthesized netlist. Equivalence is
 proved in functional mode, with ``scan_en`` and the scan-enable pins low. A
 spare flop then loads the constant at its D pin, and its output reaches only
 the next chain element's scan input, which is not selected, so no compared
-point sees a spare. The combinational spares drive nothing. The gate-level
-runs of the bench hold the scan inputs low as well, and the scan shift
+point sees a spare. The combinational spares drive nothing. The scan shift
 simulation shifts through the spare flops with every other chain element. The
 layout checks, the drop analyses and the power figures include the spares as
 placed cells. Mutants are drawn from the RTL and are not affected by the
 spares.
+
+The gate-level runs of the bench run on the stitched netlist, where a load
+moves every register's data along its chain. The test-mode run reads the ID
+register in capture after loads of 16 shifts, and on the final netlist of
+T19 the load leaves the register port holding its chain neighbours' data, so
+that from three of its four start states the second read in capture takes 16
+``clk`` edges instead of 14 and returns other data. The neighbours come from
+the stitch by placement, which the spares moved. Release 1.0's chains gave the
+register port other neighbours, and the run passed there. This behaviour in
+capture after a load lies outside what the Interface Specification defines,
+since the test controller holds the register-port inputs in capture, and the
+run stands as an open item.
 
 
 Power grid and IR drop
@@ -1371,6 +1389,12 @@ simulation in T15). On T10's routed top they read 0.842% and 0.858% for the
 top in shift and 0.598% to 0.761% for the full die. The top's own grid is the
 tightest, 0.91% of its 0.96% share in shift, in the band above the west end
 of slice1.
+
+With the spare cells of release 1.1 (T19) the same checks read 0.069% VDD and
+0.054% VSS for the slice in shift, 0.850% VDD and 0.858% VSS for the top in
+shift, 0.623% VDD and 0.608% VSS for the full die at peak and 0.802% VDD and
+0.764% VSS in shift. Sign-off read 0.065% for the slice and 0.73% VDD and
+0.74% VSS for the top.
 
 
 Timing budgets

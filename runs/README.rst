@@ -202,7 +202,7 @@ the top. The records give cause, fix and the report lines.
      - 0
      - 99,668 cells, 81.9%
    * - T17
-     - e06cff0 (release 1.0, tag v1.0)
+     - e06cff0 (release 1.0)
      - make signoff from a clean checkout of the release commit, with the hand-off step: slice SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks), every own check passed, hand-off views of both levels passed their check; layout identical to T16's; then the release bars on its build: SIGNOFF PASS at both levels (30 and 31 checks)
      - +0.230 (sign-off), +0.124 (flow)
      - 0
@@ -210,21 +210,41 @@ the top. The records give cause, fix and the report lines.
      - not recorded
      - 0
      - 99,668 cells, 81.9%
+   * - T18
+     - 3d920c6 to 7fa2951, on the RTL of 185d7ef
+     - both levels with spare cells, GDS; slice SIGNOFF PASS (30 checks); top whole sign-off stopped during DRC to free memory for T19, with 23 checks passed and none failed; every own check that ran passed
+     - slice +0.493 (sign-off), top +0.065 (flow)
+     - 0
+     - +0.061 (flow)
+     - not recorded
+     - 0
+     - 100,424 cells, 82.14%; slice 63.12%
+   * - T19
+     - a57ea7e (release 1.1)
+     - make signoff from a clean checkout of the release commit, with the spare cells and the new hand-off views: slice SIGNOFF PASS (29 checks), top SIGNOFF FAIL (29 checks passed, gatesim failed on the test-mode run of the final netlist, now in signoff/pending), every own check passed, hand-off views of both levels passed their checks; then the release bars: slice SIGNOFF PASS (30 checks), top SIGNOFF FAIL (30 checks passed, gatesim failed on the same item)
+     - +0.121 (sign-off), +0.065 (flow)
+     - 0
+     - +0.083
+     - not recorded
+     - 0
+     - 100,424 cells, 82.14%; slice 63.12%
 
 The RTL is frozen from commit b1abe70 on. Runs S9 and T5 onwards are on
 the frozen RTL, except T5, which is on the RTL of 905e605, T12 and T13,
-which are on the RTL of d38f161, and T14 to T17, which are on the RTL of
-b792ce6.
+which are on the RTL of d38f161, T14 to T17, which are on the RTL of
+b792ce6, and T18 and T19, which are on the RTL of 185d7ef, whose only change
+is the ID register's tie cells.
 
 Records: slice_first_layout.rst (S1 to S7), slice_refit.rst (S8, and S9 in
 the runs table), top_first_synthesis.rst (T1, T2 and the geometry rework),
 top_placement.rst (T3, T4), top_routed.rst (T5, T6, T8, T9, T10, T11),
-top_closure.rst (T12 to T17) and parasitic_correlation.rst (the flow's slack
+top_closure.rst (T12 to T17), release_1_1.rst (T18, T19) and parasitic_correlation.rst (the flow's slack
 against sign-off's on the layouts of T10 and T12). runs/signoff.csv
-holds the figures of the recorded sign-off runs, both levels' from T17 (the
-same as T15's and T16's), and runs/signoff_T15.txt, runs/signoff_T16.txt
-and runs/signoff_T17.txt their summary lines. runs/handoff_T17.txt lists
-the hand-off views that T17 built.
+holds the figures of the recorded sign-off runs, both levels' from T19, and
+runs/signoff_T15.txt, runs/signoff_T16.txt, runs/signoff_T17.txt and
+runs/signoff_T19.txt their summary lines. runs/handoff_T17.txt and
+runs/handoff_T19.txt list the hand-off views that T17 and T19 built.
 
-Release 1.0 is commit e06cff0 (tag v1.0), signed off by run T17 and its
-release bars.
+Release 1.0 is commit e06cff0, signed off by run T17 and its release bars.
+Release 1.1 is commit a57ea7e, run T19, signed off at the slice and not at
+the top (runs/release_1_1.rst).

@@ -65,7 +65,7 @@ database the second round mended the path::
      - 2,607, 2,607, 2,607, 2,606
      - 2,626, 2,626, 2,626, 2,624
    * - hold buffers, slice and top
-     - 0.43%, 0.49%
+     - 0.43%, 0.52%
      - 0.42%, 0.49%
    * - skew in the top group at slow
      - 0.176 ns at most
@@ -79,4 +79,134 @@ logic cell 121.6 um from a module; top 1.13%, 111.1 um, 32 ID ties with one
 load each within 173 um of the register port's registers). The equivalence
 jobs passed in 7 s and 17 s, the scan shift simulation passed through all 16
 chains, and every own timing check passed. The hand-off SDC check passed at
-both levels in every mode and corner.
+both levels in every mode and corner. The top's whole sign-off run passed 23
+checks, among them structure, equiv, rtl, crossings, routing, slack, clocks,
+sdc and ir, and was stopped during its DRC check, with macros, LVS, gatesim and
+mutants not yet ended, to free memory for the release run T19, which ran them
+all on the same layout.
+
+For the comparison with release 1.0, release 1.0's layout was rebuilt from
+the build files of e06cff0 before the spare cells went in. Its flow reports
+equalled T17's (top row fill 81.89%, flow setup +0.124 ns), and the sign-off
+command's slack check on it gave T17's figures again (slice +0.473 and +0.103
+ns, top +0.230, +0.787 in shift and +0.085 ns), now with every mode and
+corner apart. Those per-mode figures stand in the release table of the
+README.
+
+T19: release 1.1
+================
+
+T19 is ``make signoff`` from a clean checkout of commit a57ea7e, in 1 h 26 min.
+Its layout, netlists and chain tables are byte for byte T18's. The slice gave
+SIGNOFF PASS (29 checks). The top passed 29 checks, DRC, LVS, rtl, equiv,
+slack, clocks and mutants among them, and failed one item of gatesim::
+
+  FAIL  gatesim      23 of 24 items passed, 1780 s
+          fail final/test=scan,seed=11,verilator+rand+reset+1: fails from seed2, seed3, ones: BENCH FAIL,
+          after: ERROR 2290000 ps line 6: read requested in capture after a load took 16 clk edges, where capture alone takes 14
+  SIGNOFF FAIL scarab_rast (not signed off): 29 passed; failed: gatesim; not applicable: frozen, rebuilt, faults, record
+
+The failing run is the test-mode run of the bench. It reads ID on ``clk``
+edges throughout two loads of 16 shifts and times the reads in the capture
+that follows. On the stitched netlist a load moves every register's data 16
+places along its chain, so the register port's handshake and read registers
+take the data of the registers before them. From random start 1 the run
+passes; from starts 2 and 3 and from all ones the second read in capture took
+16 edges and returned 4d810186, 15824104 and 7dbb4586, data that differs
+with the start state. On the RTL and on the synthesized netlist, which have no
+chains, the run passes from every start, and it passed on release 1.0's final
+netlist, whose chains gave the register port other neighbours. In release
+1.0's chain 3 the flops ``pending``, ``reg_ack`` and ``held_addr`` had only
+register-port flops in the 16 places before them; in T19's they have flops of
+``u_fill_evict`` and ``u_span_distributor``. The spare modules moved the
+placement, and the stitch orders each chain by placement.
+
+A probe outside the repository ran the RTL of ``register_port`` alone with
+both of its clocks on one clock, from 3,000 random start states of all its
+registers and no reset, and read ID three times: the first read took 0 to
+14 edges and returned other data in 1,496 of the 3,000 runs, and the second
+and third took 13 edges and returned the ID every time. The port alone therefore recovers within one
+access from the states drawn, and the two-read miss needs the shift phase of
+the bench's load, in which its reads run on and the port's registers shift.
+This is no proof, and the port's behaviour in capture after a load is not
+defined by the Interface Specification, since the test controller holds the
+register-port inputs in capture. The locked bench is unchanged, the run stays
+in, and the item is listed in signoff/pending. Release 1.1 is therefore not
+signed off at the top. No stitch order was tried against the run, since an
+order chosen to pass it would hide the dependence rather than remove it.
+
+The hand-off step passed at both levels (19 views of the slice, 20 of the
+top). Every plain SDC read back to its constraints with no difference at any
+port or endpoint, in every mode and at both corners, and every SPEF view to
+the flow's corner parasitics within 0.142 ps. The hand-off check's gap to
+sign-off was not measured in the run itself, because the check looked for
+sign-off's figures without their library-corner suffix; that lookup is
+corrected after the release, and its test now names the figures as sign-off
+does. Read from the two reports of T19, the open timer on the plain SDC and
+hand-off SPEF gives these worst slacks against sign-off's, which extracts the
+layout afresh:
+
+.. list-table:: Open timer on the hand-off views against sign-off, T19 (ns)
+   :header-rows: 1
+
+   * - Level, corner
+     - Setup, func / shift / capture
+     - Hold, every mode
+   * - slice, slow
+     - +0.271 / +1.441 / +0.271 against +0.493 / +1.656 / +0.493
+     - +0.220 against +0.292
+   * - slice, fast
+     - +1.683 / +3.235 / +1.683 against +1.696 / +3.370 / +1.696
+     - +0.059 against +0.099
+   * - top, slow
+     - +0.109 / +0.066 / +0.115 against +0.121 / +0.299 / +0.198
+     - +0.183 against +0.186
+   * - top, fast
+     - +2.104 / +4.889 / +2.104 against +2.164 / +4.945 / +2.163
+     - +0.063 to +0.079 against +0.083
+
+The release bars on T19's build, each level into its own folder in the same
+checkout, gave SIGNOFF PASS at the slice (30 checks, the record check among
+them) and SIGNOFF FAIL at the top (30 checks passed, the record check among them,
+and gatesim failed on the same item).
+
+.. list-table:: T19's own checks
+   :header-rows: 1
+
+   * - Check
+     - Slice
+     - Top
+   * - scan shift simulation, captures of 1 to 3 edges
+     - 3 chains, 50,803 bits and edges
+     - 16 chains, 461,693 bits and edges
+   * - flat timing, worst setup and hold over all modes and both corners (ns)
+     - +0.271, +0.057
+     - +0.065, +0.042
+   * - skew within a group, worst (ns)
+     - 0.065
+     - 0.209 (top group, slow)
+   * - closest stagger between groups (ns)
+     -
+     - 7.766 (slice3 against top, slow)
+   * - hold buffers, share of the cell area
+     - 0.42%
+     - 0.49%
+   * - idle power, share of the workload's
+     - 0.0%
+     - 9.1%
+   * - shift workload's static drop, worst rail
+     - 0.069%
+     - 0.858%
+   * - full-die drop with both grids, peak and shift workloads
+     -
+     - 0.623%, 0.802%
+   * - spare cells: share, farthest logic cell
+     - 1.27%, 121.6 um
+     - 1.13%, 111.1 um, 32 ID ties with one load each
+   * - hand-off SDC and SPEF read back, largest difference (ps)
+     - SDC 0.000, SPEF 0.142
+     - SDC 0.000, SPEF 0.142
+
+Equivalence, the four-state checks of the RTL and of the netlist (ID read as
+5c4b0001), the clock-slew check, the sequencer proof, the pipeline assertions
+and the power checks' own test passed too.

@@ -11,142 +11,175 @@ once and placed four times, and the top.
 
 ![Routed top](runs/top_routed.png)
 
-The picture is the routed top (3,741.6 x 1,870.68 um) of runs T15 to T17, whose layouts are the same. The four
-slices lie along the south edge, and the top's logic, SRAMs and band
-registers above them. The routed slice of run S9 (909.6 x 1,247.4 um) is in
+The picture is the routed top (3,741.6 x 1,870.68 um) of run T19, release
+1.1. The four slices lie along the south edge, and the top's logic, SRAMs and
+band registers above them; the spare modules are too small to show at this
+scale. The routed slice of run S9 (909.6 x 1,247.4 um) is in
 [runs/slice_routed.png](runs/slice_routed.png).
 
-**Status: signed off at both levels. Release 1.0 is commit e06cff0 (tag
-v1.0).** Run T17 is `make signoff` from a clean checkout of that commit. It
-rebuilt both levels to GDS through the ECO stage, ran the sign-off command
-whole on each, ran every own check, and built the hand-off views:
+**Status: release 1.1 is not signed off at the top.** Release 1.1 is commit
+a57ea7e, run T19: `make signoff` from a clean checkout of that commit. It
+rebuilt both levels to GDS with their spare cells, ran the sign-off command
+whole on each, ran every own check and built the hand-off views. The slice
+passed; the top passed 29 checks and failed one item of gatesim:
 
     SIGNOFF PASS raster_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS scarab_rast: 30 passed; not applicable: frozen, rebuilt, faults, record
-    handoff: PASS raster_slice: 14 views in build/handoff/raster_slice; 360 signal ports agree in raster_slice.lef, raster_slice_slow.lib, raster_slice_fast.lib and raster_slice.v; supply pins VDD, VSS
-    handoff: PASS scarab_rast: 15 views in build/handoff/scarab_rast; 361 signal ports agree in scarab_rast.lef, scarab_rast_slow.lib, scarab_rast_fast.lib and scarab_rast.v; supply pins VDD, VSS
-    every step passed; logs in build/signoff_logs
+    SIGNOFF FAIL scarab_rast (not signed off): 29 passed; failed: gatesim; not applicable: frozen, rebuilt, faults, record
+    fail final/test=scan,seed=11,verilator+rand+reset+1: fails from seed2, seed3, ones: BENCH FAIL,
+      after: ERROR 2290000 ps line 6: read requested in capture after a load took 16 clk edges, where capture alone takes 14
 
-The own checks of the same run all passed: scan shift simulations of both
-levels, equivalence, the four-state checks of RTL and netlist, flat timing,
-group skew and stagger, clock slew, hold-buffer share, the sequencer proof,
-the pipeline assertions, idle power, each level's shift-workload drop, the
-full-die drop and the power checks' own test. The sign-off command's release
-bars (`signoff run --release`), run on T17's build in the same checkout, gave
-SIGNOFF PASS at both levels (30 and 31 checks, the record check among them).
-T17's layout, netlists and recorded figures are those of T16 (commit 672c208)
-and T15 (2957201), which gave the same verdicts; T17 adds the hand-off step.
-The summary lines of both levels' runs are in
-[runs/signoff_T17.txt](runs/signoff_T17.txt), the hand-off views' list in
-[runs/handoff_T17.txt](runs/handoff_T17.txt), and the closure runs in
-[runs/top_closure.rst](runs/top_closure.rst).
+The test-mode run of the bench reads the ID register in capture after loads
+of 16 shifts. On the stitched final netlist the load moves the register
+port's chain neighbours' data into it, and the chains run by placement, which
+the spare cells moved, so from three of four start states the second read
+takes 16 edges and returns other data. The run passes on the RTL and the
+synthesized netlist, and passed on release 1.0's final netlist. The item is
+listed in signoff/pending (Specification, section Checks with spare cells;
+runs/release_1_1.rst). The release bars (`signoff run --release`) on T19's
+build in the same checkout gave SIGNOFF PASS at the slice (30 checks) and
+SIGNOFF FAIL at the top (30 checks passed, the record check among them,
+and gatesim failed on the same item).
 
-The RTL is frozen from commit b1abe70. It changed twice since, each time for
-a reason from a report recorded in runs/top_closure.rst: at d38f161 for the
-setup path into fill_evict's clock gate, and at b792ce6 for the cached-span
-figure that the registered gate enable had raised to 100.1 cycles.
+**Release 1.0 is commit e06cff0, run T17**, signed off at both levels by
+`make signoff` from a clean checkout of that commit and by the release bars
+on its build (runs/signoff_T17.txt). It stays buildable from its commit and
+remains the signed-off release.
+
+The own checks of T19 all passed: scan shift simulations of both levels,
+equivalence, the four-state checks of RTL and netlist, flat timing, group
+skew and stagger, clock slew, hold-buffer share, the sequencer proof, the
+pipeline assertions, the spare-cell check, idle power, each level's
+shift-workload drop, the full-die drop, the power checks' own test and the
+hand-off SDC check. The summary lines of both levels' runs are in
+[runs/signoff_T19.txt](runs/signoff_T19.txt), the hand-off views' list in
+[runs/handoff_T19.txt](runs/handoff_T19.txt), and the runs of this release in
+[runs/release_1_1.rst](runs/release_1_1.rst).
+
+Release 1.1 adds spare cells at both levels for a later metal-only change (26
+modules in the slice, 75 at the top, 19 cells each), gives each bit of the ID
+register a tie cell of its own, and writes the hand-off SDC as plain SDC for
+each mode and corner and the SPEF with its capacitances scaled to the corner.
+The RTL changed only for the ID ties (commit 185d7ef); the function is
+unchanged.
+
+## Release 1.1 against release 1.0
+
+Sign-off figures at the slow corner unless marked; release 1.0's per-mode
+slacks come from the sign-off command's slack check on release 1.0's layout
+rebuilt from its build files before the spare cells went in, which gave
+T17's figures.
+
+| Figure | Release 1.0 (T17) | Release 1.1 (T19) |
+|---|---|---|
+| Slice setup, func and capture / shift | +0.473 / +1.687 ns | +0.493 / +1.656 ns |
+| Slice hold at fast, every mode | +0.103 ns | +0.099 ns |
+| Top setup, func / capture / shift | +0.230 / +0.230 / +0.787 ns | +0.121 / +0.198 / +0.299 ns |
+| Top hold at fast, every mode | +0.085 ns | +0.083 ns |
+| Slice utilization (flow report) | 62.37% | 63.12% |
+| Top row fill (flow report) | 81.89% | 82.14% |
+| Standard-cell area, slice / top | 453,881 / 1,486,057 um2 | 459,330 / 1,490,557 um2 |
+| Spare cells, slice / top | none | 5,850 um2 (1.27%) / 16,874 um2 (1.13%) |
+| Power at the workload, slice / top (sign-off) | 32.74 / 220.5 mW | 32.25 / 218.1 mW |
+| Idle power, slice / top (own check) | 0.0% / 7.9% | 0.0% / 9.1% |
+| Static drop, top (sign-off) | 0.74% VDD, 0.75% VSS | 0.73% VDD, 0.74% VSS |
+| Shift-workload drop, slice / top (own check) | 0.069% / 0.908% | 0.069% / 0.858% |
+| Full-die drop, peak / shift (own check) | 0.609% / 0.892% | 0.623% / 0.802% |
+| Hold buffers, slice / top (own check) | 0.43% / 0.52% | 0.42% / 0.49% |
+| Chain lengths, slice | 1,293, 1,293, 1,292 | 1,302, 1,302, 1,300 |
+| Chain lengths, top chains 0 to 3 | 2,607, 2,607, 2,607, 2,606 | 2,626, 2,626, 2,626, 2,624 |
+| Closest stagger between groups (own check) | 7.779 ns | 7.766 ns |
+| Skew within a group, worst (own check) | 0.176 ns (top) | 0.209 ns (top) |
 
 ## Targets and results
 
-Figures are from run T17 at commit e06cff0 (release 1.0), which are the same
-as T16's, unless another run is named ([runs/README.rst](runs/README.rst)); sign-off figures are the sign-off
-command's own, and "own check" marks the project's scripts.
+Figures are from run T19 at commit a57ea7e (release 1.1) unless another run
+is named ([runs/README.rst](runs/README.rst)); sign-off figures are the
+sign-off command's own, and "own check" marks the project's scripts.
 
 | Target (specification) | Slice | Top |
 |---|---|---|
-| Setup at slow, 5% OCV, 0.2 ns uncertainty, every mode | +0.473 ns (sign-off) | func and capture +0.230, shift +0.787 ns (sign-off) |
-| Hold at slow and fast, every mode | +0.103 ns (sign-off) | +0.085 ns (sign-off) |
-| Flat timing across both levels, both corners, all modes | setup +0.212, hold +0.054 ns at worst (own check) | setup +0.124, hold +0.044 ns at worst (own check) |
-| Skew within each shift group, at most 0.8 ns | 0.102 ns (own check) | at most 0.176 ns in any group (own check) |
-| Shift edges of the groups at least 5 ns apart | | 7.779 ns closest (own check) |
-| Hold buffers under 2% of cell area | 0.43% (own check) | 0.52% (own check) |
-| Idle power at most 15% of full load | 0.0% (own check) | 7.9% (own check) |
-| Slice utilization 62% (60 to 64%) | 62.37% (flow report) | |
+| Setup at slow, 5% OCV, 0.2 ns uncertainty, every mode | +0.493 ns (sign-off) | func +0.121, capture +0.198, shift +0.299 ns (sign-off) |
+| Hold at slow and fast, every mode | +0.099 ns (sign-off) | +0.083 ns (sign-off) |
+| Flat timing across both levels, both corners, all modes | setup +0.271, hold +0.057 ns at worst (own check) | setup +0.065, hold +0.042 ns at worst (own check) |
+| Skew within each shift group, at most 0.8 ns | 0.065 ns (own check) | at most 0.209 ns in any group (own check) |
+| Shift edges of the groups at least 5 ns apart | | 7.766 ns closest (own check) |
+| Hold buffers under 2% of cell area | 0.42% (own check) | 0.49% (own check) |
+| Idle power at most 15% of full load | 0.0% (own check) | 9.1% (own check) |
+| Slice utilization 62% (60 to 64%) | 63.12% (flow report), with the spare cells | |
 | Channels between slices at most 25 um | | 20 um, no rows |
 | Outline 2:1, under 7 mm2 (goals: die 7,000,000 um2, slice 1,134,636 um2) | 909.6 x 1,247.4 um, 1,134,636 um2 (sign-off goal met) | 3,741.6 x 1,870.68 um, 6.999 mm2 (sign-off goal met) |
-| Synthesized cells (limits: slice 46,000, top 169,000) | 21,473 (sign-off) | 84,517 (sign-off) |
-| Mutants: 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20 (sign-off) | 26 of 30, 20 of 20, all by the design's own bench (sign-off) |
-| Coverage of lines and branches, at least 90% | 100%, 100% (sign-off) | 100% of 1,712 lines, 100% of 680 branches, by the design's own bench (sign-off) |
+| Synthesized cells (limits: slice 46,000, top 169,000) | 21,473 (sign-off) | 84,578 (sign-off) |
+| Mutants: 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20 (sign-off) | 26 of 30, 20 of 20 (sign-off) |
+| Coverage of lines and branches, at least 90% | 100%, 100% (sign-off) | 100%, 100% (sign-off) |
+| Gate-level runs of the bench on the synthesized and final netlists | 20 of 20 (sign-off) | 23 of 24: the test-mode run fails on the final netlist (sign-off; open) |
 | Sustained workload, cycles per cached 1,200-pixel span, at most 100 | 100 (bench; no goal at the slice) | 100 (bench; sign-off goal met) |
-| Static IR drop, shares 0.64% (slice) and 0.96% (top) | passed (sign-off); shift workload 0.069% (own check) | passed (sign-off); shift workload 0.908% (own check) |
-| Full-die IR with both grids, at most 1.6% | | peak 0.609%, shift 0.892% (own check) |
-| Router DRC, DRC deck, antennas, LVS | clean (sign-off) | clean (sign-off); stricter antenna check on T15's GDS, same layout: 0 items (own check) |
+| Static IR drop, shares 0.64% (slice) and 0.96% (top) | 0.065% (sign-off); shift workload 0.069% (own check) | 0.73% VDD, 0.74% VSS (sign-off); shift workload 0.858% (own check) |
+| Full-die IR with both grids, at most 1.6% | | peak 0.623%, shift 0.802% (own check) |
+| Router DRC, DRC deck, antennas, LVS | clean (sign-off) | clean (sign-off) |
 | Equivalence of the last netlist with the RTL | proved (sign-off; own job) | proved (sign-off; own job) |
+| Spare cells, 1 to 2% of the cell area, every logic cell within 150 um | 1.27%, 121.6 um (own check) | 1.13%, 111.1 um, 32 ID ties with one load each (own check) |
+| Hand-off SDC and SPEF read back to the constraints within 1 ps | every mode and corner (own check) | every mode and corner (own check) |
 
 The sustained workload run also gives 2,324 cycles per 1,200-pixel span on
-rows that are not cached (first touch). The top's setup margin in func and
-capture is set by the read of an evict SRAM into fill_evict's output register;
-the core reset's recovery across the die, which set it in T13, now reads
-+1.014 ns. The flow's own report read the routed top's worst setup slack at
-+0.124 ns, 106 ps below sign-off's worst (runs/parasitic_correlation.rst).
+rows that are not cached (first touch).
 
 ## Closed and open
 
 Closed:
 
-- Both levels are signed off: SIGNOFF PASS at raster_slice and at
-  scarab_rast from one `make signoff` on a clean checkout (T17 at e06cff0,
-  release 1.0, and T16 at 672c208 and T15 at 2957201 before it), in func,
-  shift and capture at the slow and fast corners, with every own check
-  passing, and the release bars pass at both levels on T17's build, as they
-  did on T16's. The slice alone passed in S9, T8, T10, T11 and
-  T13 too.
-- The top's size: the limit follows the corrected estimate of 84,500 cells
-  (169,000), and the size check passes. The corrected sizes are about 21,500
-  cells for the slice, 84,500 for the top and 170,000 for the block, against
-  the first estimate of 118,000 (Specification, section After the geometry
-  rework).
-- `scan_out` in capture mode: each group's gate opens on `scan_en` or the
-  group's scan-enable copy, so `scan_out` is constant in capture and
-  functional mode, and the sdc check passes in every mode (review row C2).
-- Mutants at the top: 26 of 30 and 20 of 20 in control logic, in T13's,
-  T15's, T16's and T17's sign-off runs. Since ae1ecca the test-mode run, which
-  catches mutant 17, is a run of the design's own bench rather than an extra
-  bench, so the figure holds at a release too. The slice gives 28 of 30 in
-  T16 and T17: the ordering run's check of every line index after a frame-base
-  change catches its mutant 17.
-- The top's setup margin: +0.230 ns at slow in func and capture and +0.787 ns
-  in shift in sign-off (T15 to T17), after the registered enable of fill_evict's gate
-  (review row C1), the flow's parasitics at sign-off's corner scale and the
-  routed repair margin of 0.1 ns (review row C3). The ECO stage runs at both
-  levels; in T15 to T17 it mended the routed top's two slew misses and added 30 hold
-  buffers, with a clean incremental route.
-- The sustained workload: 100.0 cycles per cached span again after the hold
-  of fill_evict's slot phase, readies and check turn (RTL commit b792ce6,
-  review row C6), and the goals check passes.
-- The four cases of the plan's second review (rows S1 to S4 of
-  doc/design_review.rst), each shown to hold on the design by a directed
-  check that was seen to fail on a planted bad input.
-- CI (`make ci` through `.ci/run`) passed at a41f4b8, whose build files are
-  those of 672c208, again at f2ef8cf with the hand-off check's test, and at
-  0189089, whose build files are those of release 1.0, each in about 20
-  minutes, from a clean checkout with an empty HOME.
-- The hand-off views of both levels, built by T17's `make signoff` from a
-  clean checkout of the release commit, and the integration notes that
-  describe them (doc/integration.rst).
+- The spare cells of both levels: 26 modules in the slice and 75 at the top
+  on an even grid over each region of rows, placed and fixed by a stage of
+  the flow, tied and left open, with the spare flops on their groups' chains.
+  The spare-cell check passes on both final layouts and fails on each of its
+  16 planted faults (`make spare-cells-test`, in CI).
+- The ID register's 32 ties, one to a bit, kept through synthesis and the
+  tie repair, each with one load near the register port.
+- The hand-off SDC views are plain SDC for each mode and corner, with the
+  reference pins, values and set_propagated_clock written out, and read back
+  to the constraints within 1 ps at every port and endpoint, every mode and
+  both corners, at both levels (`make handoff-sdc`); the SPEF views carry
+  their corner's capacitances in 1 pF and read back to the flow's corner
+  parasitics within 1 ps. `make handoff-sdc-test`, in CI, shows the check
+  failing on 11 planted faults.
+- The slice is signed off in release 1.1 (T19), with the release bars on
+  T19's build (SIGNOFF PASS, 30 checks, the record check among them).
+- Releases are named by commit and run (release 1.0: e06cff0, T17; release
+  1.1: a57ea7e, T19).
+- CI (`make ci` through `.ci/run`) passed at a57ea7e, the release commit,
+  and again at 18e12be with the corrected gap lookup of the hand-off SDC
+  check and the pending row, each from a clean checkout with an empty HOME
+  and no lock folder beside it, exit 0 in 20 and 18 minutes.
 
 Open:
 
+- The top's gate-level test-mode run on the final netlist (signoff/pending),
+  described above. Release 1.1 is therefore not signed off at the top.
+- The top's setup margin in sign-off fell from +0.230 to +0.121 ns in func at
+  the slow corner, and in shift from +0.787 to +0.299 ns; the flow's own
+  report reads +0.065 ns. The routed ECO stage now runs up to two repair
+  rounds (runs/release_1_1.rst, T18).
+- The top's idle power rose from 7.9 to 9.1 percent of full load, since its
+  spare flops hang on the top gate, which stays open in func mode.
 - The flow's timer reads the routed wires 2 to 178 ps worse than sign-off's
-  on the worst endpoints (in T16 and T17 the flow's worst setup slack at the top was
-  106 ps below sign-off's), and
-  placement and clock-tree repair still time on unscaled estimates, so
-  correlation within 20 ps is not reached
-  (runs/parasitic_correlation.rst).
-- The sign-off command's rtl check compares 305 of the top's 33,702 points by
-  20,000 random cycles rather than by proof (T16 and T17).
+  on the worst endpoints, and placement and clock-tree repair still time on
+  unscaled estimates, so correlation within 20 ps is not reached
+  (runs/parasitic_correlation.rst). In T19 the open timer of the hand-off
+  check read the plain SDC views on the hand-off SPEF 0.003 to 0.233 ns worse
+  than sign-off's own extraction in setup and hold (runs/release_1_1.rst).
+- The sign-off command's rtl check compares 310 of the top's 33,702 points by
+  20,000 random cycles rather than by proof (T19).
 - The rim distance is the specification's quadratic form, which departs
   from the true distance to the circle by up to 25 of 255 in coverage at
   radius 2 (about 2 at radius 100), as the model test's sweep shows.
 - Two guard terms in the slice, the move term of the L1 advance and the
   input term of the flush start, cannot be reached from the ports, since the
   top sends nothing during a flush. A mutant in either would survive.
-- Top mutants 0, 6, 9 and 16 survive; each was followed to the ports
-  (runs/top_closure.rst). Mutant 11's new test fails on a bad input in slice
-  1 only, where the mutant lives. Slice mutants 1 and 25, which set
+- Top mutants 0, 6, 9 and 16 survive, as in release 1.0; each was followed to
+  the ports (runs/top_closure.rst). Slice mutants 1 and 25, which set
   line_tags' dirty bits early, survive; the reason that no read of a dirty
-  bit sees them is reasoned from the RTL and not proved
-  (runs/top_closure.rst, section Bench after T15).
+  bit sees them is reasoned from the RTL and not proved.
+- The stricter antenna check (`make antenna-strict`) passed on release 1.0's
+  GDS and was not run on release 1.1's.
 - The review findings and their covering runs are in doc/design_review.rst.
 
 ## Hand-off views
@@ -154,16 +187,25 @@ Open:
 `make handoff`, the last step of `make signoff`, writes each level's views for
 chip integration into build/handoff/raster_slice and build/handoff/scarab_rast:
 GDS (the top merged with the slices and its SRAMs), abstract LEF, Liberty at
-the slow and the fast corner, the routed netlist, SPEF at both corners, the SDC
-of func, shift and capture, the scan chain table, the top's stagger table and
-group skew report, and the drop reports. It fails on a missing or empty view
-and where a level's LEF, Liberty and netlist list different ports
-(`make handoff-test` shows it failing on bad inputs). doc/integration.rst
+the slow and the fast corner, the routed netlist, SPEF at both corners with
+every capacitance scaled to its corner in a unit of 1 pF, plain SDC of func,
+shift and capture at each corner with the reference pins and set_propagated_clock
+written out and nothing sourced, the spare-cell list, the scan chain table,
+the top's stagger table and group skew report, the drop reports and the SDC
+read-back report. It fails on a missing or empty view and where a level's LEF,
+Liberty and netlist list different ports (`make handoff-test`), and its first
+step, `make handoff-sdc`, times every plain SDC against the project's
+constraints and every SPEF view against the flow's corner parasitics in two
+single-corner sessions of the open timer and fails past 1 ps at any port or
+endpoint (`make handoff-sdc-test` plants 11 faults). doc/integration.rst
 describes each view, the pin map, the supply taps, the clocks and budgets,
-the reset lengths and the test controller's sequence. In T17, from a clean
-checkout of release 1.0, both levels' views passed that check (360 and 361
-signal ports); their list with sizes is in runs/handoff_T17.txt. The views
-themselves are build products and are not committed.
+the reset lengths, the test controller's sequence and what a metal-only
+change may use. In T19 both levels' views passed that check (19 views of the
+slice and 20 of the top, 360 and 361 signal ports), and every plain SDC read
+back to its constraints with no difference and every SPEF view to the flow's
+corner parasitics within 0.142 ps; the list with sizes and the read-back
+reports are in runs/handoff_T19.txt. The views themselves are build products and are
+not committed.
 
 ## Using it
 
@@ -182,12 +224,15 @@ and stress runs) with their planted-fault test, the gate-enable assertion's plan
 handoff-test`), the planted-fault tests of the own checks, the flow at
 full size through detailed routing and the ECO stage at both levels, the early sign-off run and
 the floorplan and scan check on each placed level, the router and slack check
-of each routed level, the slice's scan shift simulation, and the equivalence
-of each level's last netlist with its RTL. `make signoff` rebuilds both levels
+of each routed level, the slice's scan shift simulation, the spare-cell check
+of both routed levels with its planted-fault test (`make spare-cells`, `make
+spare-cells-test`), the hand-off SDC check's planted-fault test (`make
+handoff-sdc-test`), and the equivalence of each level's last netlist with its
+RTL. `make signoff` rebuilds both levels
 from a clean checkout to GDS, runs the sign-off command whole on each with
-`--record`, and the scan shift simulations, equivalence, four-state, timing
-and power checks, in lanes with a log each under build/signoff_logs, and last
-`make handoff` (1 h 23 min in T17). Other targets: `make slice-final`, `make top-final`, `make model`
+`--record`, and the scan shift simulations, equivalence, four-state, timing,
+spare-cell and power checks, in lanes with a log each under build/signoff_logs,
+and last `make handoff` (1 h 26 min in T19). Other targets: `make slice-final`, `make top-final`, `make model`
 (protocol models, outside CI), `make equiv`, `make scan-shift`,
 `make timing-checks`, `make power-checks`, and `make antenna-strict` (the
 stricter antenna check on the top's GDS, 35 minutes on T15's GDS, outside CI and
