@@ -6,8 +6,10 @@ primitive stream, sets each one up as up to four edge equations in pixel
 distance, walks it as spans and blends every covered pixel into a frame-buffer
 cache held in four hardened raster slices, which write dirty lines back to
 display memory. It is built in IHP SG13G2 for a 155 MHz core clock with 20
-two-port 256 x 32 SRAMs, and signed off at two levels: the raster slice, hardened
-once and placed four times, and the top.
+two-port 256 x 32 SRAMs, and taken to sign-off at two levels: the raster
+slice, hardened once and placed four times, and the top. Release 1.0 is
+signed off at both levels; release 1.1, with spare cells, is signed off at the
+slice and not yet at the top.
 
 ![Routed top](runs/top_routed.png)
 
