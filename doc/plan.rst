@@ -1301,15 +1301,16 @@ spares.
 
 The gate-level runs of the bench run on the stitched netlist, where a load
 moves every register's data along its chain. The test-mode run reads the ID
-register in capture after loads of 16 shifts, and on the final netlist of
-T19 the load leaves the register port holding its chain neighbours' data, so
-that from three of its four start states the second read in capture takes 16
-``clk`` edges instead of 14 and returns other data. The neighbours come from
-the stitch by placement, which the spares moved. Release 1.0's chains gave the
-register port other neighbours, and the run passed there. This behaviour in
-capture after a load lies outside what the Interface Specification defines,
-since the test controller holds the register-port inputs in capture, and the
-run stands as an open item.
+register on ``clk`` edges throughout its loads, and its last read of one
+capture is still in flight when the next load begins. On the final netlist of
+T19 the first shift moves the chain neighbours' data into ``reg_ack`` and
+``reg_rdata``, and from three of the run's four start states the bench takes
+that as the read's answer. The neighbours come from the stitch by placement,
+which the spares moved. Release 1.0's chains gave the register port other
+neighbours, and the run passed there. A read across a load lies outside what
+the Interface Specification defines, since the test controller holds the
+register-port inputs through capture and the port's registers carry scan
+data in shift, and the run stands as an open item.
 
 
 Power grid and IR drop

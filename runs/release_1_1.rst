@@ -107,33 +107,38 @@ slack, clocks and mutants among them, and failed one item of gatesim::
   SIGNOFF FAIL scarab_rast (not signed off): 29 passed; failed: gatesim; not applicable: frozen, rebuilt, faults, record
 
 The failing run is the test-mode run of the bench. It reads ID on ``clk``
-edges throughout two loads of 16 shifts and times the reads in the capture
-that follows. On the stitched netlist a load moves every register's data 16
-places along its chain, so the register port's handshake and read registers
-take the data of the registers before them. From random start 1 the run
-passes; from starts 2 and 3 and from all ones the second read in capture took
-16 edges and returned 4d810186, 15824104 and 7dbb4586, data that differs
-with the start state. On the RTL and on the synthesized netlist, which have no
-chains, the run passes from every start, and it passed on release 1.0's final
-netlist, whose chains gave the register port other neighbours. In release
-1.0's chain 3 the flops ``pending``, ``reg_ack`` and ``held_addr`` had only
-register-port flops in the 16 places before them; in T19's they have flops of
-``u_fill_evict`` and ``u_span_distributor``. The spare modules moved the
-placement, and the stitch orders each chain by placement.
+edges throughout a load of 16 shifts, a load cut by both resets and a second
+load of 16, and times each read that it requests in capture after a read that
+it also requested in capture. A gate-level run of the failing case from random
+start 2, with the register port's registers printed at every ``clk`` edge
+(built from the sign-off command's own netlist model of T19, outside the
+repository), shows what happens. The last read of the first load's capture is
+requested at edge 243 and is still in flight when the cut load raises
+``scan_en`` at edge 253. At the top group's first shift edge, 259, the load
+moves the chain's data one place, ``reg_ack`` takes a 1 and ``reg_rdata``
+takes 4d810186 from the registers before them on the chain, and the bench
+takes that as the read's acknowledge, 16 edges after the request. From start
+1 the registers before them hold 0 and the read runs on, and on the RTL and
+the synthesized netlist, which have no chains, the load moves nothing. In
+release 1.0's chain 3 the flops ``pending``, ``reg_ack`` and ``held_addr``
+had only register-port flops in the 16 places before them; in T19's they have
+flops of ``u_fill_evict`` and ``u_span_distributor``. The spare modules moved
+the placement, and the stitch orders each chain by placement.
 
-A probe outside the repository ran the RTL of ``register_port`` alone with
-both of its clocks on one clock, from 3,000 random start states of all its
-registers and no reset, and read ID three times: the first read took 0 to
-14 edges and returned other data in 1,496 of the 3,000 runs, and the second
-and third took 13 edges and returned the ID every time. The port alone therefore recovers within one
-access from the states drawn, and the two-read miss needs the shift phase of
-the bench's load, in which its reads run on and the port's registers shift.
-This is no proof, and the port's behaviour in capture after a load is not
-defined by the Interface Specification, since the test controller holds the
-register-port inputs in capture. The locked bench is unchanged, the run stays
-in, and the item is listed in signoff/pending. Release 1.1 is therefore not
-signed off at the top. No stitch order was tried against the run, since an
-order chosen to pass it would hide the dependence rather than remove it.
+A read in flight when a load begins is not defined by the Interface
+Specification, since the test controller holds the register-port inputs
+through a test session's capture and does not strobe the outputs, and in
+shift the port's registers carry scan data. The miss therefore lies in the
+bench's check, which counts an acknowledge that arrives during a shift. The
+bench is locked and unchanged, the run stays in, and the item is listed in
+signoff/pending. Release 1.1 is therefore not signed off at the top. No stitch
+order was tried against the run, since an order chosen to pass it would hide
+the dependence rather than remove it. A probe of ``register_port``'s RTL alone,
+with both clocks on one clock and no reset, read ID three times from 3,000
+random start states of all its registers: the first read took 0 to 14 edges
+and returned other data in 1,496 runs, and the second and third took 13 edges
+and returned the ID every time, so the port itself recovers within one
+access.
 
 The hand-off step passed at both levels (19 views of the slice, 20 of the
 top). Every plain SDC read back to its constraints with no difference at any

@@ -30,12 +30,16 @@ passed; the top passed 29 checks and failed one item of gatesim:
     fail final/test=scan,seed=11,verilator+rand+reset+1: fails from seed2, seed3, ones: BENCH FAIL,
       after: ERROR 2290000 ps line 6: read requested in capture after a load took 16 clk edges, where capture alone takes 14
 
-The test-mode run of the bench reads the ID register in capture after loads
-of 16 shifts. On the stitched final netlist the load moves the register
-port's chain neighbours' data into it, and the chains run by placement, which
-the spare cells moved, so from three of four start states the second read
-takes 16 edges and returns other data. The run passes on the RTL and the
-synthesized netlist, and passed on release 1.0's final netlist. The item is
+The test-mode run of the bench reads the ID register on `clk` edges
+throughout its loads. Its last read of one capture is still in flight when
+the next load begins, and on the stitched final netlist the first shift moves
+the chain's data into the register port, so that `reg_ack` and
+`reg_rdata` take their chain neighbours' values and the bench takes them as
+the read's answer. The chains run by placement, which the spare cells moved,
+and from three of four start states the register before `reg_ack` holds a 1. The run passes
+on the RTL and the synthesized netlist, and passed on release 1.0's final
+netlist. A read across a load is not defined by the Interface Specification,
+and the locked bench is unchanged, so the item is
 listed in signoff/pending (Specification, section Checks with spare cells;
 runs/release_1_1.rst). The release bars (`signoff run --release`) on T19's
 build in the same checkout gave SIGNOFF PASS at the slice (30 checks) and
