@@ -214,4 +214,6 @@ and gatesim failed on the same item).
 
 Equivalence, the four-state checks of the RTL and of the netlist (ID read as
 5c4b0001), the clock-slew check, the sequencer proof, the pipeline assertions
-and the power checks' own test passed too.
+and the power checks' own test passed too. The stricter antenna check, which
+stands outside ``make signoff``, ran afterwards on T19's merged top GDS in 26
+minutes and found 0 items, every Ant.b ratio at most 220.

@@ -121,7 +121,7 @@ sign-off command's own, and "own check" marks the project's scripts.
 | Sustained workload, cycles per cached 1,200-pixel span, at most 100 | 100 (bench; no goal at the slice) | 100 (bench; sign-off goal met) |
 | Static IR drop, shares 0.64% (slice) and 0.96% (top) | 0.065% (sign-off); shift workload 0.069% (own check) | 0.73% VDD, 0.74% VSS (sign-off); shift workload 0.858% (own check) |
 | Full-die IR with both grids, at most 1.6% | | peak 0.623%, shift 0.802% (own check) |
-| Router DRC, DRC deck, antennas, LVS | clean (sign-off) | clean (sign-off) |
+| Router DRC, DRC deck, antennas, LVS | clean (sign-off) | clean (sign-off); stricter antenna check on T19's GDS: 0 items (own check) |
 | Equivalence of the last netlist with the RTL | proved (sign-off; own job) | proved (sign-off; own job) |
 | Spare cells, 1 to 2% of the cell area, every logic cell within 150 um | 1.27%, 121.6 um (own check) | 1.13%, 111.1 um, 32 ID ties with one load each (own check) |
 | Hand-off SDC and SPEF read back to the constraints within 1 ps | every mode and corner (own check) | every mode and corner (own check) |
@@ -184,8 +184,6 @@ Open:
   the ports (runs/top_closure.rst). Slice mutants 1 and 25, which set
   line_tags' dirty bits early, survive; the reason that no read of a dirty
   bit sees them is reasoned from the RTL and not proved.
-- The stricter antenna check (`make antenna-strict`) passed on release 1.0's
-  GDS and was not run on release 1.1's.
 - The review findings and their covering runs are in doc/design_review.rst.
 
 ## Hand-off views
