@@ -104,6 +104,33 @@ foreach {group spec} $scan_groups {
     lappend insts [$block findInst $name]
   }
   set ordered [serpentine $insts $strip]
+
+  # Registers that the level names as a chain head lead the group's first chain, in the order
+  # named, so a load fills them from scan_in first; the rest keep their serpentine order.
+  if {[info exists chain_head] && [dict exists $chain_head $group]} {
+    set head {}
+    foreach name [dict get $chain_head $group] {
+      set found {}
+      foreach inst $ordered {
+        set plain [string map {\\ {}} [$inst getName]]
+        if {[string first "$name\$" $plain] == 0 || [string first "$name\[" $plain] == 0} {
+          lappend found $inst
+        }
+      }
+      if {$found eq ""} {
+        error "chain head register $name is no scan member of group $group"
+      }
+      lappend head {*}$found
+    }
+    set rest {}
+    foreach inst $ordered {
+      if {$inst ni $head} {
+        lappend rest $inst
+      }
+    }
+    set ordered [concat $head $rest]
+    puts "group $group: [llength $head] head registers lead chain [lindex $chains 0]"
+  }
   set count [llength $ordered]
   set enable [$block findNet [dict get $scan_enable_nets $group]]
   set per_chain [expr {($count + [llength $chains] - 1) / [llength $chains]}]

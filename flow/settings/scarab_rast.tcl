@@ -21,6 +21,14 @@ set scan_groups {
   top {root u_clock_control.u_top_gate.u_gate enable {register u_clock_control.scan_enable[4]} chains {0 1 2 3}}
 }
 
+# The register port's output registers lead chain 0, acknowledge first, so that the top's first
+# shift of a load gives reg_ack the test controller's own scan_in[0] bit and later shifts fill
+# reg_rdata the same way. Ordered by placement alone, reg_ack took its chain neighbour's captured
+# state, and a read still in flight when a load began was acknowledged with other logic's data.
+set chain_head {
+  top {u_register_port.reg_ack u_register_port.reg_rdata}
+}
+
 # Only shift opens scan_out, so it is constant in capture and functional modes, where no budget
 # covers it. scan_en alone falls after slice0's last shift, while the later groups still shift and
 # are read, so each group's gate takes scan_en or the group's own scan-enable copy, through one OR.
