@@ -153,6 +153,50 @@ if {$clock_net eq "NULL" || $enable_net eq "NULL"} {
   error "no clock or scan enable for the spare flops of group $spare_group"
 }
 
+# Where the level names gates below the root gate that close when their unit idles, each module's
+# flop takes the output of the gate whose registers lie nearest, so that it stops with them.
+set module_clocks {}
+if {[info exists spare_clock_gates]} {
+  set gate_sinks {}
+  foreach gate $spare_clock_gates {
+    set inst [$block findInst $gate]
+    if {$inst eq "NULL"} {
+      error "no clock gate $gate for the spare flops"
+    }
+    set net [[$inst findITerm $clock_gate_output] getNet]
+    set points {}
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          if {[$iterm getInst] ne $inst} {
+            lappend points [[$iterm getInst] getLocation]
+          }
+        }
+      }
+    }
+    if {$points eq ""} {
+      error "clock gate $gate clocks no register"
+    }
+    lappend gate_sinks $net $points
+  }
+  foreach place $places {
+    lassign $place px py
+    set best ""
+    set best_distance 0
+    foreach {net points} $gate_sinks {
+      foreach point $points {
+        lassign $point sx sy
+        set distance [expr {abs($sx - $px) + abs($sy - $py)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+    lappend module_clocks $best
+  }
+}
+
 proc pin_names {master direction} {
   set names {}
   foreach mterm [$master getMTerms] {
@@ -204,7 +248,7 @@ foreach site $sites {
       } elseif {$kind eq "flop"} {
         foreach pin [pin_names $master INPUT] {
           switch -- $pin {
-            CLK {set net $clock_net}
+            CLK {set net [expr {$module_clocks eq "" ? $clock_net : [lindex $module_clocks $module]}]}
             SCE {set net $enable_net}
             SCD {set net chain}
             RESET_B {set net $high_net}

@@ -90,5 +90,15 @@ set antenna_guard_blocks {raster_slice}
 # spare modules: an even grid of at most this pitch over each region of rows
 set spare_pitch 170.0
 
+# The top gate stays open in functional mode, while the unit gates below it close when their unit
+# idles. Each module's spare flop takes the unit clock whose registers lie nearest, so that it stops
+# with them; a metal-only change that uses it may move its clock pin to any branch of the group.
+set spare_clock_gates {
+  u_clock_control.g_unit_gate\\[0\\].u_gate.u_gate
+  u_clock_control.g_unit_gate\\[1\\].u_gate.u_gate
+  u_clock_control.g_unit_gate\\[2\\].u_gate.u_gate
+  u_clock_control.g_unit_gate\\[3\\].u_gate.u_gate
+}
+
 # the ID register's own ties, one for each bit
 set kept_ties {u_register_port.g_id_bit*}
