@@ -1015,6 +1015,17 @@ flow stitches its chains.
      - ``shift_top``
      - from scan insertion
 
+The flow orders each group's registers along a serpentine over strips of rows
+and cuts that order into the group's chains, so that each step of a chain is
+short. At the top the register port's output registers lead chain 0:
+``reg_ack`` takes ``scan_in[0]`` directly, and the 32 ``reg_rdata`` registers
+follow it. The top's first shift of a load therefore gives ``reg_ack`` the
+test controller's own bit, and the next 32 shifts fill ``reg_rdata`` from
+``scan_in[0]`` as well, whatever the rest of the design held. With the order
+by placement alone, ``reg_ack`` took its chain neighbour's captured state at
+the first shift, and a read that was still in flight when a load began could
+see that as its acknowledge, with other registers' data.
+
 Inside a slice, a chain's ``scan_out`` is its tail ANDed with test_mode. At
 the top every ``scan_out`` bit is the chain's tail ANDed with the OR of
 ``scan_en`` and the group's scan-enable copy, one OR gate for each group,
@@ -1248,9 +1259,12 @@ Connections
 Every input of a combinational spare is on its module's tie-low net, and no
 output is connected. The spare flop takes D from the tie-low net and RESET_B
 from the tie-high net, so it never resets, its clock from its group's clock
-behind the root gate (the slice's ``clk``, which the slice's root gate at the
-top drives, and at the top the top gate's output), and SCE from its group's
-scan enable. The stitch orders the spare flops into their group's chains with
+behind the root gate, and SCE from its group's scan enable. In the slice the
+clock is the slice's ``clk``, which the slice's root gate at the top drives.
+At the top it is the output of one of the four unit gates below the top gate,
+the one whose registers lie nearest the module, so the spare flop stops when
+that unit idles. A metal-only change that uses a spare flop for another unit
+moves its clock pin to that unit's branch. The stitch orders the spare flops into their group's chains with
 the other registers, so they are shifted and tested with the rest and a spare
 flop taken into use is already on a chain. The spare flops lengthen the
 slice's chains from 1,293, 1,293 and 1,292 to 1,302, 1,302 and 1,300 flops,
@@ -1258,13 +1272,11 @@ and the top's from 2,607, 2,607, 2,607 and 2,606 to 2,626, 2,626, 2,626 and
 2,624 (T18 and T19). The stagger table is unchanged. The spare flops sit behind their root
 gates, so they are clocked only when their group is. The slice's gate closes
 when the slice is idle, and the slice's idle power stays at 0.0 percent of
-its workload's. The top gate stays open in func mode, so the top's 75 spare
-flops and their clock branches run while the block idles. The top's idle
-power rose from 7.9 to 9.1 percent of its workload's (T17 against T19),
-inside the specification's 15 percent, and the spare flops alone take 0.50 mW
-of the 8.69 mW that the top draws at idle in T19. A unit gate below the top gate would
-have kept them stopped, but a spare flop then serves only that unit's
-function. The diodes' pins are unconnected.
+its workload's. The top gate stays open in func mode. In T19 the top's 75
+spare flops hung on it, ran while the block idled, and took 0.50 mW of the
+8.69 mW that the top drew at idle, 9.1 percent of its workload's against 7.9
+in release 1.0 (T17). The unit gates stop them since. The diodes' pins are
+unconnected.
 
 Combinational spares, the tie cells and the tie nets are dont_touch, so no
 repair sizes, moves or uses them, the routed ECO stage included. The spare
@@ -1303,14 +1315,12 @@ The gate-level runs of the bench run on the stitched netlist, where a load
 moves every register's data along its chain. The test-mode run reads the ID
 register on ``clk`` edges throughout its loads, and its last read of one
 capture is still in flight when the next load begins. On the final netlist of
-T19 the first shift moves the chain neighbours' data into ``reg_ack`` and
-``reg_rdata``, and from three of the run's four start states the bench takes
-that as the read's answer. The neighbours come from the stitch by placement,
-which the spares moved. Release 1.0's chains gave the register port other
-neighbours, and the run passed there. A read across a load lies outside what
-the Interface Specification defines, since the test controller holds the
-register-port inputs through capture and the port's registers carry scan
-data in shift, and the run stands as an open item.
+T19, whose chains followed placement alone, the first shift moved the chain
+neighbours' data into ``reg_ack`` and ``reg_rdata``, and from three of the
+run's four start states the bench took that as the read's answer. The
+register port's output registers now lead chain 0 (see Scan chains), so the
+first shift gives ``reg_ack`` the test controller's ``scan_in[0]`` bit, and the
+run passes from every start.
 
 
 Power grid and IR drop
