@@ -156,6 +156,13 @@ E + 2 + g + 5 (n - 1).
      - 0, 1, 2, 3
      - E + 6
 
+Chain 0 starts with the register port's output registers: ``reg_ack`` is its
+first element and the 32 ``reg_rdata`` registers follow. The top's n-th shift
+of a load thus puts ``scan_in[0]``'s n-th bit on ``reg_ack``, and a
+controller that holds ``scan_in[0]`` low during the first top shift sees no
+acknowledge raised by a load. The position of every register is in the chain
+table of the hand-off views.
+
 ``scan_in`` of a chain is applied within 16 ns after its group's shift edge
 and held until the group's next shift edge, which samples it. ``scan_out`` of
 a chain changes after its group's shift edge and is valid from 16 ns before
@@ -402,10 +409,12 @@ vias. It may use any spare cell of the list.
   nets of its module.
 * A spare flop already sits on its group's scan chain, with its scan input
   and output and its scan enable connected, so a flop taken into use stays
-  scanned. D and RESET_B are cut from the tie nets. Its clock is its group's
-  clock behind the group's root gate, and a function on one of the top's unit
-  clocks needs its clock pin moved to that unit gate's net, which changes the
-  clock tree and needs the tree's timing signed off again.
+  scanned. D and RESET_B are cut from the tie nets. In the slice its clock is
+  the slice's ``clk``, behind the slice's root gate. At the top it is the
+  clock of the unit gate whose registers lie nearest its module (the list's
+  CLK column names the net), so it stops when that unit idles. A function on
+  another clock of the group needs its clock pin moved to that branch, which
+  changes the clock tree and needs the tree's timing signed off again.
 * A diode goes on a rerouted spare input or a new long load where the
   antenna check asks for one.
 * The ID register's value 0x5C4B0001 comes from 32 tie cells, one for each
