@@ -356,9 +356,10 @@ Release 1.1 adds spare cells at both levels and corrects the hand-off views.
 Its plan was reviewed against the requirements, the plan and the project at
 release 1.0, working its cases through the flow scripts, and V1 to V5 are the
 cases found there. H1 to H3 are the faults of release 1.0's hand-off that the
-release corrects. Each row names the check or run that covers it. The checks
-ran in run T19 (``make signoff`` from a clean checkout of the release commit
-a57ea7e), and the planted-fault tests in CI at the same commit.
+release corrects. R1 and R2 are what the first release run, T19, found. Each
+row names the check or run that covers it. The checks ran in run T20 (``make
+signoff`` from a clean checkout of the release commit f47f9ff), and the
+planted-fault tests in CI.
 
 .. list-table::
    :header-rows: 1
@@ -447,6 +448,26 @@ a57ea7e), and the planted-fault tests in CI at the same commit.
      - minor
      - Every module holds two unconnected ``sg13g2_antennanp``.
      - ``make spare-cells``, against the insertion list
+   * - R1
+     - The bench's test-mode run on the top's final netlist failed from three
+       of four start states in T19: a read still in flight when a load began
+       saw ``reg_ack`` rise at the top's first shift, with its chain
+       neighbour's captured 1, and took other registers' data as the ID.
+     - major
+     - The register port's output registers lead chain 0, ``reg_ack`` first,
+       so the first shift gives it the controller's ``scan_in[0]`` bit,
+       whatever the placement.
+     - sign-off gatesim on the final netlist (T20: 24 of 24); chain table
+       and scan shift simulation
+   * - R2
+     - The top's spare flops ran on the top gate, which stays open in func
+       mode, and raised the top's idle power from 7.9 to 9.1 percent of its
+       workload's in T19.
+     - minor
+     - Each top spare flop takes the nearest unit gate's clock, below the top
+       gate, and stops when that unit idles.
+     - own idle-power check (T20: 7.5%); ``make spare-cells`` compares each
+       spare flop's clock net with the insertion list
 
 The job plan also kept the test inputs unchanged while its own planted-fault
 inputs belong in tests/cases. The bench cases and the model are unchanged,

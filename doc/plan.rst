@@ -1226,7 +1226,7 @@ and 111 um in the top's band, and the stage adds a module wherever a row
 point would still lie over 140 um from one. No cell may lie over 150 um from
 a module.
 
-.. list-table:: Spare modules, runs T18 and T19
+.. list-table:: Spare modules, runs T18 to T20
    :header-rows: 1
    :widths: 28 36 36
 
@@ -1243,7 +1243,7 @@ a module.
      - 75, 1,425
    * - spare area, share of the standard cells
      - 5,850 um2, 1.27%
-     - 16,874 um2, 1.13%
+     - 16,874 um2, 1.13% (T19), 1.12% (T20)
    * - farthest logic cell from a module
      - 121.6 um
      - 111.1 um
@@ -1251,7 +1251,8 @@ a module.
 The top keeps near 1 percent, since its band rows were already 81.9 percent
 full at release 1.0. With the outlines unchanged the spares raise the slice's
 utilization from 62.37 to 63.12 percent and the top's row fill from 81.89 to
-82.14 percent (T18 and T19).
+82.14 percent (T18 and T19). In T20 the top's row fill is 82.78 percent, with
+more hold buffers and repair than in T19 on the same spare grid.
 
 Connections
 -----------
@@ -1269,14 +1270,15 @@ the other registers, so they are shifted and tested with the rest and a spare
 flop taken into use is already on a chain. The spare flops lengthen the
 slice's chains from 1,293, 1,293 and 1,292 to 1,302, 1,302 and 1,300 flops,
 and the top's from 2,607, 2,607, 2,607 and 2,606 to 2,626, 2,626, 2,626 and
-2,624 (T18 and T19). The stagger table is unchanged. The spare flops sit behind their root
+2,624 (T18 to T20). The stagger table is unchanged. The spare flops sit behind their root
 gates, so they are clocked only when their group is. The slice's gate closes
 when the slice is idle, and the slice's idle power stays at 0.0 percent of
 its workload's. The top gate stays open in func mode. In T19 the top's 75
 spare flops hung on it, ran while the block idled, and took 0.50 mW of the
 8.69 mW that the top drew at idle, 9.1 percent of its workload's against 7.9
-in release 1.0 (T17). The unit gates stop them since. The diodes' pins are
-unconnected.
+in release 1.0 (T17). On the unit gates they stop with their units, and the
+top's idle power is 7.5 percent of its workload's in T20 (7.115 of 95.281
+mW). The diodes' pins are unconnected.
 
 Combinational spares, the tie cells and the tie nets are dont_touch, so no
 repair sizes, moves or uses them, the routed ECO stage included. The spare
@@ -1296,7 +1298,7 @@ later revision can change the value 0x5C4B0001 in metal by swapping ties. Synthe
 keeps the 32 ties with one load each, the read mux of the bit. The spare stage
 sets them and their nets dont_touch, before the tie repair of detailed
 placement, which would otherwise replace and rename them. On the routed top of
-T18 and T19 they lie within 173 um of the centroid of the register port's registers.
+T18 to T20 they lie within 173 um of the centroid of the register port's registers.
 
 Checks with spare cells
 -----------------------
@@ -1401,10 +1403,10 @@ top in shift and 0.598% to 0.761% for the full die. The top's own grid is the
 tightest, 0.91% of its 0.96% share in shift, in the band above the west end
 of slice1.
 
-With the spare cells of release 1.1 (T19) the same checks read 0.069% VDD and
+With the spare cells of release 1.1 (T20) the same checks read 0.069% VDD and
 0.054% VSS for the slice in shift, 0.850% VDD and 0.858% VSS for the top in
-shift, 0.623% VDD and 0.608% VSS for the full die at peak and 0.802% VDD and
-0.764% VSS in shift. Sign-off read 0.065% for the slice and 0.73% VDD and
+shift, 0.623% on both rails for the full die at peak and 0.804% VDD and
+0.787% VSS in shift. Sign-off read 0.065% for the slice and 0.73% VDD and
 0.74% VSS for the top.
 
 
