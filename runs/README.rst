@@ -228,23 +228,34 @@ the top. The records give cause, fix and the report lines.
      - not recorded
      - 0
      - 100,424 cells, 82.14%; slice 63.12%
+   * - T20
+     - f47f9ff (release 1.1)
+     - make signoff from a clean checkout of the release commit, with the register port's output registers at the head of chain 0 and the top's spare flops on the unit gates: slice and top SIGNOFF PASS (29 and 30 checks), every own check passed, hand-off views of both levels passed their checks; then the release bars: slice and top SIGNOFF PASS (30 and 31 checks, the record check among them)
+     - +0.126 (sign-off), +0.063 (flow)
+     - 0
+     - +0.084
+     - not recorded
+     - 0
+     - 101,005 cells, 82.78%; slice 63.12%
 
 The RTL is frozen from commit b1abe70 on. Runs S9 and T5 onwards are on
 the frozen RTL, except T5, which is on the RTL of 905e605, T12 and T13,
 which are on the RTL of d38f161, T14 to T17, which are on the RTL of
-b792ce6, and T18 and T19, which are on the RTL of 185d7ef, whose only change
+b792ce6, and T18 to T20, which are on the RTL of 185d7ef, whose only change
 is the ID register's tie cells.
 
 Records: slice_first_layout.rst (S1 to S7), slice_refit.rst (S8, and S9 in
 the runs table), top_first_synthesis.rst (T1, T2 and the geometry rework),
 top_placement.rst (T3, T4), top_routed.rst (T5, T6, T8, T9, T10, T11),
-top_closure.rst (T12 to T17), release_1_1.rst (T18, T19) and parasitic_correlation.rst (the flow's slack
+top_closure.rst (T12 to T17), release_1_1.rst (T18 to T20) and parasitic_correlation.rst (the flow's slack
 against sign-off's on the layouts of T10 and T12). runs/signoff.csv
-holds the figures of the recorded sign-off runs, both levels' from T19, and
-runs/signoff_T15.txt, runs/signoff_T16.txt, runs/signoff_T17.txt and
-runs/signoff_T19.txt their summary lines. runs/handoff_T17.txt and
-runs/handoff_T19.txt list the hand-off views that T17 and T19 built.
+holds the figures of the recorded sign-off runs, both levels' from T20, and
+runs/signoff_T15.txt, runs/signoff_T16.txt, runs/signoff_T17.txt,
+runs/signoff_T19.txt and runs/signoff_T20.txt their summary lines.
+runs/handoff_T17.txt, runs/handoff_T19.txt and runs/handoff_T20.txt list the
+hand-off views that T17, T19 and T20 built.
 
 Release 1.0 is commit e06cff0, signed off by run T17 and its release bars.
-Release 1.1 is commit a57ea7e, run T19, signed off at the slice and not at
-the top (runs/release_1_1.rst).
+Release 1.1 is commit f47f9ff, signed off by run T20 and its release bars
+(runs/release_1_1.rst). Run T19, at a57ea7e, was its first release run and
+was signed off at the slice and not at the top.

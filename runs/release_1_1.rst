@@ -6,7 +6,10 @@ Release 1.1 adds spare cells at both levels for a later metal-only change,
 gives each bit of the ID register a tie cell of its own, and writes the
 hand-off SDC and SPEF views so that a chip team's timer reads them as they
 are. The function is unchanged. Run T18 tried the spare stage on both levels
-and found one routed setup miss at the top, and run T19 is the release.
+and found one routed setup miss at the top. Run T19, the first release run,
+failed one gate-level item at the top, and the top's idle power rose with its
+spare flops. Run T20 is the release, with the register port's output
+registers at the head of chain 0 and the top's spare flops on the unit gates.
 
 T18: spare cells on both levels
 ===============================
@@ -216,4 +219,122 @@ Equivalence, the four-state checks of the RTL and of the netlist (ID read as
 5c4b0001), the clock-slew check, the sequencer proof, the pipeline assertions
 and the power checks' own test passed too. The stricter antenna check, which
 stands outside ``make signoff``, ran afterwards on T19's merged top GDS in 26
+minutes and found 0 items, every Ant.b ratio at most 220.
+
+Between T19 and T20
+===================
+
+Two changes of the flow followed T19, and neither touches the RTL.
+
+* The stitch puts the register port's output registers at the head of the
+  top's chain 0, ``reg_ack`` first and the 32 ``reg_rdata`` registers after
+  it (commit 9f28f13). The top's first shift of a load now gives ``reg_ack``
+  the test controller's ``scan_in[0]`` bit, which the bench holds low, and no
+  longer its chain neighbour's captured state. The chain lengths stay 2,626,
+  2,626, 2,626 and 2,624. This is a rule of the chain order, stated in the
+  specification and the integration notes, and not an order picked by trying
+  the run: it holds for any placement, since the acknowledge comes from
+  ``scan_in[0]`` whatever its neighbours are.
+* The top's spare flops take the clock of the nearest unit gate below the
+  top gate instead of the top gate's output (commit d5ded6c), so they stop
+  when their unit idles. Of the 75, 42 sit on ``span_distributor``'s gate, 17
+  on ``edge_setup``'s, 13 on ``fill_evict``'s and 3 on ``arc_stepper``'s.
+
+A trial layout of the top with both changes, in a working build, gave the
+sign-off command's gatesim check 24 of 25 items passed, the 25th being the
+pending row, which the command asked to remove since nothing failed under it,
+and the own idle-power check 7.5% of the workload's (7.115 of 95.281 mW). The
+pending row was then removed (commit fc26060).
+
+T20: release 1.1
+================
+
+T20 is ``make signoff`` from a clean checkout of commit f47f9ff, in 1 h 30
+min. The slice's layout is T19's. Both levels gave SIGNOFF PASS::
+
+  SIGNOFF PASS raster_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  PASS  gatesim      24 of 24 items passed, 1667 s
+  SIGNOFF PASS scarab_rast: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The top's sign-off slacks at the slow corner are +0.126 ns in func, +0.185 ns
+in capture and +0.298 ns in shift, and hold is +0.084 ns at the fast corner
+(T19: +0.121, +0.198, +0.299 and +0.083). The flow's ECO stage read +0.062
+ns before and +0.063 ns after its two rounds, short of its 0.1 ns aim, and
+kept the repaired database, which has no violation. The top's cell area rose
+by 11,652 um2 against T19, to 1,502,209 um2, and its row fill from 82.14 to
+82.78 percent, most of it in hold buffers (0.60 percent of the cell area, from
+0.49) and in the repair after global routing.
+
+The hand-off step passed at both levels (19 views of the slice, 20 of the
+top). Every plain SDC read back to its constraints with no difference at any
+port or endpoint, and every SPEF view to the flow's corner parasitics within
+0.142 ps in the slice and 0.078 ps at the top (runs/handoff_T20.txt). The
+check now prints the open timer's gap to sign-off's own figures:
+
+.. list-table:: Open timer on the hand-off views against sign-off, T20 (ns)
+   :header-rows: 1
+
+   * - Level, corner
+     - Setup, func / shift / capture
+     - Hold, every mode
+   * - slice, slow
+     - +0.271 / +1.441 / +0.271 against +0.493 / +1.656 / +0.493
+     - +0.220 against +0.292
+   * - slice, fast
+     - +1.683 / +3.235 / +1.683 against +1.696 / +3.370 / +1.696
+     - +0.059 against +0.099
+   * - top, slow
+     - +0.080 / +0.064 / +0.078 against +0.126 / +0.298 / +0.185
+     - +0.186 against +0.199
+   * - top, fast
+     - +2.073 / +4.889 / +2.066 against +2.182 / +5.022 / +2.183
+     - +0.078 against +0.084
+
+The release bars on T20's build, each level into its own folder in the same
+checkout, gave SIGNOFF PASS at both levels::
+
+  SIGNOFF PASS raster_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS scarab_rast: 31 passed; not applicable: frozen, rebuilt, faults
+
+.. list-table:: T20's own checks
+   :header-rows: 1
+
+   * - Check
+     - Slice
+     - Top
+   * - scan shift simulation, captures of 1 to 3 edges
+     - 3 chains, 50,803 bits and edges
+     - 16 chains, 461,693 bits and edges
+   * - flat timing, worst setup and hold over all modes and both corners (ns)
+     - +0.271, +0.057
+     - +0.060, +0.070
+   * - skew within a group, worst (ns)
+     - 0.065
+     - 0.170 (top group, slow)
+   * - closest stagger between groups (ns)
+     -
+     - 7.757 (slice3 against top, slow)
+   * - hold buffers, share of the cell area
+     - 0.42%
+     - 0.60%
+   * - idle power, share of the workload's
+     - 0.0%
+     - 7.5% (7.115 of 95.281 mW)
+   * - shift workload's static drop, worst rail
+     - 0.069%
+     - 0.858%
+   * - full-die drop with both grids, peak and shift workloads
+     -
+     - 0.623%, 0.804%
+   * - spare cells: share, farthest logic cell
+     - 1.27%, 121.6 um
+     - 1.12%, 111.1 um, 32 ID ties with one load each
+   * - hand-off SDC and SPEF read back, largest difference (ps)
+     - SDC 0.000, SPEF 0.142
+     - SDC 0.000, SPEF 0.078
+
+Equivalence, the four-state checks of the RTL and of the netlist (ID read as
+5c4b0001), the clock-slew check, the sequencer proof, the pipeline assertions
+and the power checks' own test passed too. The stricter antenna check, which
+stands outside ``make signoff``, ran afterwards on T20's merged top GDS in 31
 minutes and found 0 items, every Ant.b ratio at most 220.
