@@ -67,6 +67,7 @@ set_max_delay 6.451 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # core reset
-# rst_n is asynchronous and reaches only the core's reset synchronizer here, bounded to one core period.
+# rst_n is asynchronous. It reaches the core's reset synchronizer and, in the register port, the reset synchronizer on
+# reg_clk whose output blocks the acknowledge during a core reset. Both paths are bounded to one core period.
 set_max_delay 6.451 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

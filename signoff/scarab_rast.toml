@@ -59,13 +59,13 @@ reason = "the held request enters the core, and the core's done flag the registe
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_port.held_write", "u_register_port.held_addr", "u_register_port.held_wdata", "u_register_port.core_rdata"]
-reason = "the held access is loaded before the request is raised and kept until done returns; the core's read data is loaded before done rises and kept until the request falls"
+reason = "the held access has no reset and is loaded only when an access starts, once the core's synchronized request has fallen (done seen low, or a register-port reset of its minimum length since), so it is stable while that request is high; the core's read data is loaded before done rises and kept until the request falls"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through reset_sync in its own domain"
+reason = "each reset is asserted asynchronously and released through reset_sync in its own domain. rst_n also clears u_core_running, a reset_sync on reg_clk whose output only blocks the acknowledge; where it falls at the acknowledge edge, reg_ack alone decides, and pending is cleared on the edge after reg_ack rises, long before a core reset of its minimum length ends"
 
 [[crossing]]
 scheme = "other"

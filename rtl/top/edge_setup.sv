@@ -309,12 +309,13 @@ module edge_setup import raster_pkg::*, geom_pkg::*; (
   assign abs_x = ux[16] ? 17'(-ux) : 17'(ux);
   assign abs_y = uy[16] ? 17'(-uy) : 17'(uy);
 
-  // |u| <= max + 7/16 min, so the crossing offset is never short
+  // |u| <= max + 7/16 min, so the crossing offset is never short. The 7/16 term is rounded up,
+  // since a truncated one falls below |u| for directions of a few sixteenths
   always_comb begin
     if (abs_x > abs_y) begin
-      bound = 18'(abs_x) + 18'((20'(abs_y) * 20'd7) >> 4);
+      bound = 18'(abs_x) + 18'((20'(abs_y) * 20'd7 + 20'd15) >> 4);
     end else begin
-      bound = 18'(abs_y) + 18'((20'(abs_x) * 20'd7) >> 4);
+      bound = 18'(abs_y) + 18'((20'(abs_x) * 20'd7 + 20'd15) >> 4);
     end
   end
 

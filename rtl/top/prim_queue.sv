@@ -76,15 +76,26 @@ module prim_queue (
   // room: prim_valid arrives late in the cycle, so the ready for the next cycle assumes a beat is taken now
   logic [8:0] stored;
   logic [8:0] stored_next;
+  logic [1:0] beat_phase;
+  logic [1:0] phase_next;
 
   assign stored = write_pointer - read_pointer;
   assign stored_next = stored + 9'(stage_valid) - 9'(read_issue);
+
+  // A disable stops acceptance at the next header. The rest of a primitive partly transferred is
+  // taken whatever enable holds, so a flush marked inside it can reach its flush point.
+  always_comb begin
+    phase_next = beat_phase;
+    if (accept) begin
+      phase_next = (beat_phase == 2'd2) ? 2'd0 : beat_phase + 2'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prim_ready <= 1'b0;
     end else begin
-      prim_ready <= enable & (stored_next <= 9'd254);
+      prim_ready <= (enable | (phase_next != 2'd0)) & (stored_next <= 9'd254);
     end
   end
 
@@ -142,7 +153,6 @@ module prim_queue (
 
   // flush point: beats that must reach edge setup before the hold applies. The mark counts the
   // beats taken up to the cycle before it, so that prim_valid stays off the counting logic
-  logic [1:0] beat_phase;
   logic [8:0] queued;
   logic [8:0] queued_now;
   logic [8:0] to_release;
@@ -169,9 +179,7 @@ module prim_queue (
       queued <= '0;
       to_release <= '0;
     end else begin
-      if (accept) begin
-        beat_phase <= (beat_phase == 2'd2) ? 2'd0 : beat_phase + 2'd1;
-      end
+      beat_phase <= phase_next;
       queued <= queued_now;
       if (flush_mark) begin
         to_release <= queued_now + beats_missing;

@@ -79,22 +79,30 @@ module register_port import raster_pkg::*; (
 
   assign done_valid = pending & done_sync & core_running;
 
+  // The held access has no reset. The core reads it whenever its synchronized request is high,
+  // which outlasts pending by two clk edges, so a register-port reset must not change it under
+  // the core; pending alone qualifies it.
+  always_ff @(posedge reg_clk) begin
+    if (start) begin
+      held_write <= reg_write;
+      held_addr <= reg_addr;
+      held_wdata <= reg_wdata[ADDR_W-1:0];
+    end
+  end
+
+  // core_running can fall at the acknowledge edge, so the pending flop and reg_ack may disagree
+  // there. reg_ack decides: pending is also cleared on the edge after reg_ack is seen high, long
+  // before a core reset of its minimum length ends.
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       pending <= 1'b0;
-      held_write <= 1'b0;
-      held_addr <= '0;
-      held_wdata <= '0;
       done_seen <= '0;
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
       if (start) begin
         pending <= 1'b1;
-        held_write <= reg_write;
-        held_addr <= reg_addr;
-        held_wdata <= reg_wdata[ADDR_W-1:0];
-      end else if (done_valid & (done_seen == 2'd3)) begin
+      end else if ((done_valid & (done_seen == 2'd3)) | reg_ack) begin
         pending <= 1'b0;
       end
       if (!done_valid) begin
