@@ -45,7 +45,9 @@ Neighbours
    * - display and other memory users
      - Write no word of the frame being drawn, and read it only after a flush
        has ended, since drawn pixels stay in the slices' caches until they
-       are written back. After a core reset they treat as undefined every
+       are written back. They may write a frame between the end of a flush
+       and the next primitive drawn into it, since a flush leaves every line
+       invalid. After a core reset they treat as undefined every
        line that was dirty when the reset was asserted, because dirty lines
        and queued write-backs are lost and a write-back may have been cut
        part way.

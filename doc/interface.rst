@@ -196,7 +196,7 @@ direction matters.
    * - 3:0
      - type, 1 wide line, 2 arc, 3 triangle, 4 convex quadrilateral
    * - 4
-     - full_ring, arcs only, 1 drops both angle limits
+     - full_ring, 1 drops both angle limits of an arc, ignored for other types
    * - 7:5
      - ignored
    * - 15:8
@@ -285,14 +285,15 @@ coverage, blend and the pixels that a primitive draws are defined in the
 Specification, section Primitives and geometry.
 
 ``prim_ready`` is registered. It is high in a cycle when, at the edge before,
-CONTROL.enable was 1 and the queue's SRAM pair was to hold at most 254 beats
-after that edge, so the beat that may be transferred in the same cycle always
-finds room. It is low while the core is in reset. A primitive is accepted
-when its third beat has been transferred. Accepted primitives are drawn in
-order. The queue holds a beat in its input stage, 256 in the SRAM pair and
-four in its read pipeline and output FIFO, and a beat reaches the edge setup
-five cycles after it is transferred. Beats may be accepted while a flush
-runs.
+CONTROL.enable was 1 or the next beat was the second or third of a primitive,
+and the queue's SRAM pair was to hold at most 254 beats after that edge, so
+the beat that may be transferred in the same cycle always finds room. It is
+low while the core is in reset. A primitive is accepted when its third beat
+has been transferred. Accepted primitives are drawn in order. The queue holds
+a beat in its input stage, 256 in the SRAM pair and four in its read pipeline
+and output FIFO, so the queue takes 260 beats while nothing leaves it, and a
+beat reaches the edge setup five cycles after it is transferred. Beats may be
+accepted while a flush runs.
 
 
 Memory port
@@ -313,7 +314,8 @@ request. ``mem_rd_data_ready`` is held high from the end of a core reset, but
 the controller must still hold each read data word until it is taken. The
 block has at most 16 reads outstanding, at most four for each slice, and the
 controller may take any number of cycles to return data. Evicted lines are
-written back in the order in which they were evicted.
+written back in the order in which they were evicted, each line's four words
+one after another, in the order j = 0 to 3.
 
 The block offers a read of an address only after the edge on which the
 controller took the last write of that address that the block had queued, so
@@ -368,7 +370,8 @@ acknowledged and has no effect. Bits not listed read 0.
    * - 0x00
      - CONTROL
      - RW
-     - [0] enable, reset 0. Primitive beats are accepted only while it is 1.
+     - [0] enable, reset 0. The first beat of a primitive is accepted only
+       while it is 1, and its second and third beats whatever it holds.
        [1] flush, writing 1 starts a flush, reads 0. Every write sets enable
        from bit 0.
    * - 0x04
@@ -402,19 +405,20 @@ acknowledged and has no effect. Bits not listed read 0.
 Bits that the table does not name read as 0, and writes to them are ignored,
 so ``reg_wdata[31:24]`` is never read.
 
-Writing 0 to CONTROL.enable stops the acceptance of beats. Primitives already
-accepted are still drawn, and a primitive partly transferred waits for its
-remaining beats.
+Writing 0 to CONTROL.enable stops the acceptance of beats at the next first
+beat of a primitive. Primitives already accepted are still drawn, and the
+remaining beats of a primitive partly transferred are still accepted, after
+which it is drawn.
 
 STATUS.busy is 1 while the queue holds a beat, the edge setup, the arc stepper
-or the span distributor holds a primitive, a slice shows ``busy``,
-``fill_evict`` has a queued eviction, an outstanding read or an untaken write,
-or a flush is pending. Note that busy at 0 does not mean that memory holds
-the drawn pixels, because dirty lines stay in the slices until they are
-evicted or flushed. STATUS.flush_pending is 1 from the second ``clk`` edge
-after the core performs a flush command until the flush has ended, so a read
-that follows the command's acknowledge sees it. STATUS.queue_empty is 1 while
-the queue holds no beat.
+or the span distributor holds a primitive or part of one, a slice shows
+``busy``, ``fill_evict`` has a queued eviction, an outstanding read or an
+untaken write, or a flush is pending. Note that busy at 0 does not mean that
+memory holds the drawn pixels, because dirty lines stay in the slices until
+they are evicted or flushed. STATUS.flush_pending is 1 from the second ``clk``
+edge after the core performs a flush command until the flush has ended, so a
+read that follows the command's acknowledge sees it. STATUS.queue_empty is 1
+while the queue holds no beat.
 
 PRIM_COUNT counts every primitive of a defined type, 1 to 4, once its last
 span has been sent to the slices, so its pixels may still be in the slices. A
@@ -435,7 +439,7 @@ transferred before the mark. Every primitive whose first beat was transferred
 before ``reg_req`` rose is covered, and none whose first beat was transferred
 after ``reg_ack`` rose. A primitive begun in between may fall on either side.
 If the stream stops in the middle of a covered primitive, the flush waits for
-its remaining beats.
+its remaining beats, which are accepted whatever CONTROL.enable holds.
 
 When STATUS.flush_pending reads 0 after a command has been acknowledged, every
 pixel drawn by a covered primitive has been written to memory and taken by
@@ -450,9 +454,10 @@ Reset behaviour
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain, so the logic leaves reset on the second edge
-of its clock after the reset input rises. Each reset must be held low for at
-least its minimum length. The lengths, their reasons and the reset structure
-are given in the Specification, section Resets.
+of its clock after the reset input rises, and its registers first change on
+the third. Each reset must be held low for at least its minimum length. The
+lengths, their reasons and the reset structure are given in the Specification,
+section Resets.
 
 .. list-table:: Outputs while the logic behind them is in reset
    :header-rows: 1

@@ -322,8 +322,9 @@ every primitive whose vertices lie on the screen and whose length or radius is
 at most 2,048 pixels, so ``cov`` may differ from the exact figure by up to 2.
 A vertex off the screen is taken without loss anywhere in the range of the
 16-bit coordinates, and the whole part of each row crossing is clamped to
--4,096 to 4,095. For a primitive with such a vertex ``cov`` may differ from
-the exact figure by up to 26.
+-4,096 to 4,095. For a primitive with such a vertex, or with a length,
+half-width or radius above 2,048 pixels, ``cov`` may differ from the exact
+figure by up to 26.
 
 The blend is monotonic in ``cov``, so these limits bound each channel of a
 blended pixel. The reference model computes the distances exactly in double
@@ -334,8 +335,9 @@ precision, and the testbench checks every pixel as follows.
 * Any other pixel may differ in each channel by the larger of 3 and the
   spread of the blends whose coverage lies within 2 of the exact figure,
   which is wider than 3 only where several inexact blends stack on one pixel.
-* For a primitive with a vertex off the screen the margin of 3 grows to 27
-  and the margin of 2 to 26.
+* For a primitive with a vertex off the screen, or with a length, half-width
+  or radius above 2,048 pixels, the margin of 3 grows to 27 and the margin of
+  2 to 26.
 
 Spans
 -----
@@ -536,7 +538,8 @@ after that flush has ended. The flush runs in this order.
 #. The queue delivers every beat up to the flush point, the rest of a
    primitive partly accepted at the mark included, and holds the beats beyond
    it. If the stream stops in the middle of such a primitive, the flush waits
-   for its remaining beats.
+   for its remaining beats, which the queue accepts whatever CONTROL.enable
+   holds.
 #. Three cycles after the flush point has been reached, because their idle
    flags are registered up to two stages behind the queue's last read,
    ``flush_control`` reads the idle flags of ``edge_setup``, ``arc_stepper``
@@ -747,10 +750,11 @@ The crossing runs as follows.
 #. At the first ``reg_clk`` edge that sees ``reg_req`` high, with no access
    pending and the core's completion flag seen low, the register-port side
    captures direction, address and write data in its own registers and sets
-   a pending flag.
+   a pending flag. The held fields have no reset.
 #. The pending flag crosses into the core through a ``sync_2ff``. The held
-   fields are stable while it is high, so the core reads them as a qualified
-   bus without synchronizers of their own. The core performs the access on
+   fields are stable while it is high, and a register-port reset leaves them
+   unchanged, so the core reads them as a qualified bus without synchronizers
+   of their own. The core performs the access on
    the third ``clk`` edge after the flag rises, reads included, and sets its
    completion flag.
 #. The completion flag returns through a ``sync_2ff`` into the ``reg_clk``
@@ -769,11 +773,15 @@ register-port side. Waiting until the flag has been seen on three more edges
 drops such a flag. The core reset also clears a reset synchronizer on the
 register-port clock at once, and no acknowledge rises while it is low, so an
 access whose flag crossed just before the reset is not acknowledged and undone
-by it. Such an access stays pending and is performed again after the reset. A
-write that starts a flush is not performed while a flush is pending or
-starting, so its acknowledge can take as long as a flush. Every crossing between ``clk`` and ``reg_clk`` is one of
-these synchronizer or qualified schemes and is bounded by a maximum delay in
-the constraints.
+by it. Such an access stays pending and is performed again after the reset.
+Where that synchronizer falls at the edge that would acknowledge, ``reg_ack``
+alone decides the outcome. The pending flag is also cleared on the edge after
+``reg_ack`` rises, and an access whose flag cleared without an acknowledge
+starts again, since the master still holds ``reg_req``. A write that starts a
+flush is not performed while a flush is pending or starting, so its
+acknowledge can take as long as a flush. Every crossing between ``clk`` and
+``reg_clk`` is one of these synchronizer or qualified schemes and is bounded
+by a maximum delay in the constraints.
 
 The register map and the outcome of each access are given in the Interface
 Specification, section Register port.
@@ -835,6 +843,10 @@ begins with ``shift_``.
    * - ``reg_clk``
      - func
      - 20 ns
+
+The register crossing and the reset lengths hold with ``clk`` and ``reg_clk``
+each up to 1 percent from its nominal frequency, at any phase to each other.
+Timing is signed off at the periods in the table.
 
 
 Clock gating and shift groups
@@ -1079,8 +1091,8 @@ are bypassed and the port drives the reset.
        performed again on the reset registers
    * - ``reg_rst_n``
      - 100 ns
-     - ``reg_ack``, ``reg_rdata``, the pending flag and the held access in
-       the register-port domain, not the core registers
+     - ``reg_ack``, ``reg_rdata`` and the pending flag in the register-port
+       domain, not the held access or the core registers
      - an access that the reset cuts may or may not have been performed,
        and drawing goes on unchanged
 
