@@ -10,7 +10,10 @@ module row_walker import raster_pkg::*, geom_pkg::*; (
   output logic walking
 );
 
-  // per row: pixel centres between the tightest crossings, ceil(x - 1/2) on the left, floor(x - 1/2) on the right
+  // per row: pixel centres between the tightest crossings, ceil(x - 1/2) on the left, floor(x - 1/2) on the right.
+  // A crossing can lie up to 0.0013 pixel inside the exact one, from the reciprocal of |uy| and the
+  // truncated step, so each side is widened by 1/512 pixel.
+  localparam int WIDEN = 1 << (XFRAC - 9);
   logic [ROW_W-1:0] y;
   logic signed [XW-1:0] crossing [EDGES];
   logic emit;
@@ -27,9 +30,9 @@ module row_walker import raster_pkg::*, geom_pkg::*; (
     right = SPAN_W'(desc.x_high);
     for (int e = 0; e < EDGES; e++) begin
       if (desc.edges[e].bound == BOUND_LOW) begin
-        crossing_centre[e] = crossing[e] + XW'((1 << (XFRAC - 1)) - 1);
+        crossing_centre[e] = crossing[e] + XW'((1 << (XFRAC - 1)) - 1 - WIDEN);
       end else begin
-        crossing_centre[e] = crossing[e] - XW'(1 << (XFRAC - 1));
+        crossing_centre[e] = crossing[e] - XW'((1 << (XFRAC - 1)) - WIDEN);
       end
       crossing_whole[e] = (XW-XFRAC)'(crossing_centre[e] >>> XFRAC);
       if (crossing_whole[e] > (XW-XFRAC)'(4095)) begin
