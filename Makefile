@@ -101,7 +101,7 @@ $(call layout_stage,$(1),2_3_power_grid,power_grid,2_2_scan_swap,flow/grid_$(1).
 $(call layout_stage,$(1),3_1_global_place,global_place,2_3_power_grid)
 $(call layout_stage,$(1),3_2_spare_cells,spare_cells,3_1_global_place)
 $(call layout_stage,$(1),3_3_scan_stitch,scan_stitch,3_2_spare_cells,$$($(1)_BLOCK_CHAINS))
-$(call layout_stage,$(1),3_4_detail_place,detail_place,3_3_scan_stitch)
+$(call layout_stage,$(1),3_4_detail_place,detail_place,3_3_scan_stitch,flow/scan_enable_tree.tcl)
 $(call layout_stage,$(1),4_1_clock_tree,clock_tree,3_4_detail_place,constraints/$(1).shift.sdc)
 $(call layout_stage,$(1),5_1_global_route,global_route,4_1_clock_tree,constraints/$(1).shift.sdc)
 $(call layout_stage,$(1),5_2_detail_route,detail_route,5_1_global_route,constraints/$(1).shift.sdc)

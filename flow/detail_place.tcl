@@ -39,7 +39,15 @@ proc buffer_bare_ports {} {
 }
 buffer_bare_ports
 
-# slew, load and fanout, which also gives each scan enable its buffer tree
+# scan enable trees
+if {$scan_enable_tree_cells ne {}} {
+  set scan_members {}
+  set scan_enable_nets {}
+  source [stage_file 2_2_scan_groups tcl]
+  source [file join [file dirname [info script]] scan_enable_tree.tcl]
+}
+
+# slew, load and fanout
 estimate_parasitics -placement
 repair_design
 buffer_bare_ports

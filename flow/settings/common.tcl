@@ -76,6 +76,11 @@ set placement_modes {func}
 set place_max_displacement 200
 set setup_margin 0.0
 
+# scan enable trees: loads a buffer, and the buffer cell of each level from the leaves up. With no
+# cells the enables keep the buffers that placement gave them.
+set scan_enable_fanout 8
+set scan_enable_tree_cells {}
+
 # clock tree: the kit's fanout limit of 8 binds the leaves too
 set cts_cluster_size 8
 set cts_max_skew 0.3

@@ -52,9 +52,11 @@ set shift_slots {u_slice0 0 u_slice1 1 u_slice2 2 u_slice3 3 top 4}
 # down a 12 um gap and along the die's south edge
 set row_min_width 25.0
 
-# placement: repair sees the shift mode too, so that each scan-enable copy gets its buffer tree
+# placement: repair sees the shift mode too, and the top's scan enable, with 10,500 loads, gets a
+# tree by place, which repair then sizes
 set place_density 0.62
 set placement_modes {func shift}
+set scan_enable_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Placement, tree and global-route repair time both corners on the rules' nominal wires, about 11%
 # lighter than sign-off's slow corner, which the placer's estimates cannot scale by corner. The
