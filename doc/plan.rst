@@ -914,7 +914,10 @@ Scan enable and the capture sequence
 one copy for each group, with reset value 0. The first copy takes the port
 when the ring stands at the top's slot, and copy g takes copy g - 1 at group
 g - 1's slot, so each copy changes just after the previous group's edge and 8
-ns before its own group's edge. The ring rotates while any copy is high. While
+ns before its own group's edge. The top's copy drives about 10,500 scan-enable
+pins, and the flow builds its buffer tree by place, with at most eight loads a
+buffer, so that the change arrives well inside those 8 ns. The ring rotates
+while any copy is high. While
 every copy is low the ring is held at the top's slot, its reset value, so the
 first copy samples the port at every edge and every load begins with slice0.
 
