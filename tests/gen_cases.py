@@ -297,6 +297,7 @@ def shapes():
     case.memory(85, 10, 85, 2, 16)
     case.source(30)
     case.write(0x00, 1)
+    short_edges(case)
 
     # lines
     case.draw(line(100.5, 50.25, 400.75, 60.5, 1.5, 255, colour(rng)))
@@ -359,6 +360,42 @@ def shapes():
     case.draw(arc(10.0, 2040.0, 20.0, 0.0, (0, 0), (0, 0), 255, colour(rng), full_ring=1))
     rims_by_distance(case)
     case.finish()
+
+
+# Edges of 1/16 to 1 pixel, whose direction has a component of a few sixteenths. The bound on |u|
+# that places a row's crossings must not fall below |u| (Specification, section Spans), or the
+# first or last pixel of a span, with a small exact coverage, is left out. The triangle of sides
+# near 1/16 pixel is drawn over zeros, so pixel (414, 400) shows its coverage of 37 directly
+def short_edges(case):
+    for y in (400, 401):
+        for offset in range(205, 210):
+            case.store(ROW_WORDS * y + offset, 0)
+    beats = (0x00000069C15BFF03, 0x190F19E7191319E2, 0x00000000191019E8)
+    assert beats == triangle([(414.125, 401.1875), (414.4375, 400.9375), (414.5, 401.0)], 255, (0x5B, 0xC1, 0x69))
+    case.draw(beats)
+    value, _ = case.pixel(414, 400)
+    assert 35 <= value[3] <= 39, f"pixel (414, 400) has coverage {value[3]}"
+
+    # lines under half a pixel long and 40 wide
+    case.draw(line(1420.0, 480.0, 1420.1875, 480.125, 20.0, 255, (200, 100, 50)))
+    case.draw(line(1470.0, 480.0, 1470.0625, 480.0625, 20.0, 255, (50, 200, 100)))
+    case.draw(line(1520.5, 480.25, 1520.75, 480.3125, 20.0, 255, (100, 50, 200)))
+    case.draw(line(1570.25, 480.5, 1570.375, 480.3125, 20.0, 255, (220, 220, 30)))
+    case.draw(line(1620.0, 480.0, 1620.25, 480.25, 20.0, 255, (30, 220, 220)))
+
+    # dots and a triangle of sides under a pixel
+    case.draw(line(1430.25, 520.5, 1430.375, 520.5625, 0.75, 255, (255, 0, 0)))
+    case.draw(line(1400.6875, 530.875, 1400.5625, 531.125, 0.875, 255, (255, 255, 255)))
+    case.draw(line(1420.25, 530.625, 1420.5, 530.375, 1.4375, 255, (255, 255, 255)))
+    case.draw(line(1430.5625, 530.9375, 1430.8125, 531.0625, 1.0625, 255, (255, 255, 255)))
+    case.draw(line(1460.5625, 530.0625, 1460.6875, 530.125, 1.0, 255, (255, 255, 255)))
+    case.draw(line(1510.375, 530.0, 1510.625, 530.25, 1.4375, 255, (255, 255, 255)))
+    case.draw(triangle([(1440.5, 520.6875), (1439.75, 521.0625), (1439.625, 520.875)], 255, (255, 255, 255)))
+
+    # quadrilaterals 20 pixels wide with one diagonal edge of 1/11 to 1/3 pixel
+    case.draw(quad([(1580.0625, 540.4375), (1600.125, 541.375), (1600.0625, 541.4375), (1580.0625, 549.4375)], 255, (255, 255, 255)))
+    case.draw(quad([(1430.6875, 540.1875), (1450.6875, 540.3125), (1450.8125, 540.4375), (1430.4375, 549.1875)], 255, (255, 255, 255)))
+    case.draw(quad([(1550.0625, 540.5625), (1570.0625, 540.6875), (1570.3125, 540.9375), (1548.3125, 549.5625)], 255, (255, 255, 255)))
 
 
 # A rim is anti-aliased by the distance to its circle. 99.5 rows from the centre of a ring of
