@@ -46,6 +46,8 @@ module port_checker (
   logic [23:0] held_wr_addr;
   logic [63:0] held_wr_data;
 
+  int beat_phase;
+
   bit last_req;
   bit last_ack;
   bit last_write;
@@ -65,6 +67,7 @@ module port_checker (
     held_wr = 0;
     held_wr_addr = '0;
     held_wr_data = '0;
+    beat_phase = 0;
     last_req = 0;
     last_ack = 0;
     last_write = 0;
@@ -98,6 +101,7 @@ module port_checker (
     armed = core_reset_seen || test_mode;
     core_reset_seen = 1;
     core_reset_age = 0;
+    beat_phase = 0;
     edges_before = clk_edges;
     #0.001;
     if (armed && !rst_n && clk_edges == edges_before) begin
@@ -133,6 +137,7 @@ module port_checker (
       core_reset_done = 0;
       held_rd_req = 0;
       held_wr = 0;
+      beat_phase = 0;
     end else begin
       if (core_reset_seen) begin
         core_reset_done = 1;
@@ -151,9 +156,13 @@ module port_checker (
         if (mem_rd_req_valid && mem_wr_valid && mem_rd_req_addr == mem_wr_addr) begin
           report($sformatf("read of %06h requested while its write is not yet taken", mem_rd_req_addr));
         end
-        if (accept_blocked && prim_valid && prim_ready) begin
-          report("primitive beat accepted while CONTROL.enable is 0");
+        // with enable 0 only the second and third beats of a primitive begun before are taken
+        if (accept_blocked && prim_valid && prim_ready && beat_phase == 0) begin
+          report("first beat of a primitive accepted while CONTROL.enable is 0");
         end
+      end
+      if (prim_valid && prim_ready) begin
+        beat_phase = (beat_phase + 1) % 3;
       end
       held_rd_req = mem_rd_req_valid && !mem_rd_req_ready;
       held_rd_addr = mem_rd_req_addr;

@@ -58,7 +58,7 @@ module register_crossing (
   bit request_sync;
   bit done;
 
-  // CONTROL.enable and the beats taken since the core reset
+  // CONTROL.enable and the beats taken since the core reset, three to a primitive
   bit enable;
   bit enable_known;
   int taken;
@@ -181,11 +181,9 @@ module register_crossing (
     if (pending) begin
       pending_change_ns = $realtime;
     end
+    // the held access has no reset, and the core may still perform it whole while its
+    // synchronized request outlasts pending
     pending = 0;
-    held_write = 0;
-    held_addr = '0;
-    held_wdata = '0;
-    flushing = 0;
     done_meta = 0;
     done_sync = 0;
     done_seen = 0;
@@ -209,6 +207,7 @@ module register_crossing (
     bit done_next;
     bit expect_known;
     bit expect_ready;
+    bit in_primitive;
     real edge_ns;
     string state;
     clk_edge_ns = $realtime;
@@ -257,16 +256,22 @@ module register_crossing (
       core_meta = 1;
     end
 
-    // prim_ready is registered: high after an edge at which CONTROL.enable was 1 and the queue had room
-    expect_ready = active && enable_before;
-    expect_known = core_known && (!active || enable_known_before && (!enable_before || taken <= ROOM_BEATS));
+    // prim_ready is registered: high after an edge at which CONTROL.enable was 1, or after which the
+    // next beat is the second or third of a primitive, and the queue had room
+    in_primitive = taken % 3 != 0;
+    expect_ready = active && (enable_before || in_primitive);
+    if (in_primitive) begin
+      expect_known = core_known && (!active || taken <= ROOM_BEATS);
+    end else begin
+      expect_known = core_known && (!active || enable_known_before && (!enable_before || taken <= ROOM_BEATS));
+    end
     state = active ? "runs" : "is in reset";
     #(skew_ns);
     // a reset asserted since the edge has cleared prim_ready already
     if (expect_known && rst_fall_ns < edge_ns) begin
       ready_checks++;
       if (prim_ready !== expect_ready) begin
-        report($sformatf("prim_ready %b where the core %s and CONTROL.enable was %b at the edge before", prim_ready, state, enable_before));
+        report($sformatf("prim_ready %b where the core %s, CONTROL.enable was %b at the edge before and %0d beats of a primitive were taken", prim_ready, state, enable_before, taken % 3));
       end
     end
     take_next = prim_valid && prim_ready;

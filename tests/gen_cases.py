@@ -132,6 +132,15 @@ class Case:
         self.model.draw(beats, slack)
         self.emit("B {:016x}".format(beats[2]))
 
+    # the first beats alone, the rest later by send_remaining
+    def send_beats(self, beats, count):
+        for beat in beats[:count]:
+            self.emit(f"B {beat:016x}")
+
+    def send_remaining(self, beats, count, slack=0):
+        self.model.draw(beats, slack)
+        self.send_beats(beats[count:], 3 - count)
+
     def send_only(self, beats):
         self.emit("P {:016x} {:016x} {:016x}".format(*beats))
 
@@ -760,12 +769,17 @@ def registers():
     case.write(0x00, 1)
     case.draw(rect(100.25, 520.25, 200.75, 521.75, 150, colour(rng)))
 
-    # a primitive partly taken waits for its last beat, through a disable and through a flush
+    # a primitive partly taken takes its last beat through a disable and is drawn, and the next
+    # primitive's first beat waits for the enable; it also waits for its last beat through a flush
     beats = rect(300.25, 530.25, 340.75, 533.75, 255, colour(rng))
     case.send_part(beats)
     case.accepted()
     case.write(0x00, 0)
     case.send_rest(beats)
+    case.wait(1000)
+    case.expect(0x08, 0x7, 0x4)
+    case.counters()
+    case.draw(rect(350.25, 530.25, 390.75, 533.75, 255, colour(rng)))
     case.emit("J 300")
     case.write(0x00, 1)
     case.idle()
@@ -777,6 +791,24 @@ def registers():
     case.send_rest(beats)
     case.poll(0x2, 0x0)
     case.verify_changed("flush_after_part")
+
+    # a flush command with enable 0 between the beats of a primitive, and a write of FRAME_BASE
+    # behind it, which is acknowledged once the flush has taken the primitive's remaining beats
+    for n, (count, base) in enumerate(((1, 0x123450), (2, 0x000000))):
+        y = 600 + 20 * n
+        case.write(0x00, 1)
+        case.draw(rect(100.25, y + 0.25, 140.75, y + 3.75, 255, colour(rng)))
+        case.idle()
+        beats = rect(100.25, y + 10.25, 140.75, y + 13.75, 255, colour(rng))
+        case.send_beats(beats, count)
+        case.accepted()
+        case.wait(200)
+        case.write(0x00, 2)
+        case.send_remaining(beats, count)
+        case.write(0x04, base)
+        case.poll(0x2, 0x0)
+        case.verify_changed(f"flush_after_{count}_beats")
+    case.write(0x00, 1)
     case.finish()
 
 
