@@ -45,7 +45,7 @@ FLOW_COMMON := flow/common.tcl flow/settings/common.tcl flow/stamp.py tools/tool
   $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 
 .PHONY: all ci signoff synth units floorplan place views pictures congestion clean FORCE formal model model-test \
-  raster_slice-equiv scarab_rast-equiv slice-equiv top-equiv equiv equiv-test slice-scan-shift top-scan-shift scan-shift four-state four-state-netlist pipeline-asserts pipeline-asserts-test gate-enable-test \
+  raster_slice-equiv scarab_rast-equiv slice-equiv top-equiv equiv equiv-test slice-scan-shift top-scan-shift scan-shift four-state four-state-netlist pipeline-asserts pipeline-asserts-test gate-enable-test register-port-test \
   slice-units top-units slice-synth slice-floorplan slice-scan-swap slice-grid slice-global-place slice-spares slice-stitch slice-place slice-clock-tree slice-global-route slice-route slice-eco slice-final slice-views slice-picture slice-congestion slice-ir-sources \
   top-synth top-floorplan top-scan-swap top-grid top-global-place top-spares top-stitch top-place top-picture top-floorplan-picture top-congestion top-clock-tree top-global-route top-route top-eco top-final top-routed-picture
 
@@ -203,6 +203,11 @@ pipeline-asserts-test:
 # fill_evict's gate-enable assertion, seen to fail the bench on two planted faults in the enable
 gate-enable-test:
 	$(PYTHON) tests/assert/test_gate_enable.py $(SIM_CELLS) --simulate "$(SIM_RUN)" --out $(TOP)/gate_enable_test
+
+# register_port alone, with the skew of a reset tree: a port reset that cuts a write held behind
+# a flush, and a core reset on the acknowledge edge
+register-port-test:
+	$(PYTHON) tests/port/run.py $(SIM_CELLS) --simulate "$(SIM_RUN)" --out $(TOP)/register_port_test
 
 # the shift sequencer's proof, which the shift-mode multicycle on scan_en rests on
 formal:
@@ -495,6 +500,7 @@ signoff:
 	step 2_top_flow $(MAKE) top-final top-routed-picture; \
 	( step 3_checks $(MAKE) scan-shift; step 3_checks $(MAKE) equiv; step 3_checks $(MAKE) four-state four-state-netlist; \
 	  step 3_checks $(MAKE) timing-checks; step 3_checks $(MAKE) formal pipeline-asserts; \
+	  step 3_checks $(MAKE) register-port-test; \
 	  step 3_checks $(MAKE) spare-cells ) & checks=$$!; \
 	( step 3_power $(MAKE) power-checks ) & power=$$!; \
 	wait $$slice_signoff; \
@@ -543,6 +549,7 @@ ci:
 	  run $(MAKE) pipeline-asserts; \
 	  run $(MAKE) pipeline-asserts-test; \
 	  run $(MAKE) gate-enable-test; \
+	  run $(MAKE) register-port-test; \
 	  run $(MAKE) handoff-test; \
 	  run $(MAKE) handoff-sdc-test; \
 	  run bash scripts/test_check_floorplan.sh; \
