@@ -474,3 +474,66 @@ inputs belong in tests/cases. The bench cases and the model are unchanged,
 and the planted-fault tests of the spare-cell and SDC checks write their bad
 inputs from the built layouts or from a small block of their own, so they
 commit none.
+
+
+Release 1.2
+===========
+
+Release 1.2 mends four functional faults of release 1.1, each with a failing
+case, and F1 to F4 are those cases. P1 is what the first layout run of the
+mended RTL, T21, found. Each row names the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - The |u| bound max + 7/16 min truncated its second term, so for edges
+       of a few sixteenths of a pixel it fell below |u| and the crossing at
+       d = -1/2 moved inward. The triangle (414.125, 401.1875), (414.4375,
+       400.9375), (414.5, 401.0) lost pixel (414, 400), exact coverage 37.
+     - serious
+     - The term is rounded up. Each row crossing is also widened by 1/512
+       pixel, which covers the up to 0.0013 pixel that the reciprocal of |uy|
+       and the truncated step can put a crossing inside the exact one.
+     - ``+test=shapes`` (that triangle and primitives with edges of 1/16 to
+       1 pixel)
+   * - F2
+     - A flush command with enable 0 written while a primitive was partly
+       transferred waited for beats that the queue no longer took, and the
+       register port stalled every later write.
+     - serious
+     - The queue takes the second and third beats of a primitive whatever
+       CONTROL.enable holds. A disable stops acceptance at the next header.
+     - ``+test=registers`` (flush and disable inside a primitive, FRAME_BASE
+       written after), the bench's prim_ready and accepted-beat checks
+   * - F3
+     - A register-port reset cleared the held access while the core's
+       synchronized request was still high. With unequal arrival of the
+       reset, the core could perform a write of CONTROL with data 0.
+     - serious
+     - The held access has no reset. Pending alone qualifies it.
+     - ``make register-port-test`` (register_port with a skewed reset tree)
+   * - F4
+     - A core reset arriving at the acknowledge edge could leave ``reg_ack``
+       at 1 and the pending flag at 1, so the access was acknowledged and
+       then performed again, and ``reg_ack`` rose a second time with
+       ``reg_req`` low.
+     - serious
+     - ``reg_ack`` decides. The pending flag is also cleared on the edge
+       after ``reg_ack`` rises, 20 ns, long before a core reset of its
+       minimum 100 ns ends.
+     - ``make register-port-test``
+   * - P1
+     - Timing-driven placement strung the buffers of the top's scan enable,
+       which functional timing holds constant, 36 deep to 10,505 loads, and
+       sign-off read -0.143 ns in shift mode on it in T21.
+     - major
+     - The detail-placement stage rebuilds the enable's buffers as a tree by
+       place, at most eight loads a buffer.
+     - the top's sign-off slack check in shift mode (T22: +0.751 ns)
