@@ -319,9 +319,9 @@ top's coordinates (3,741.6 x 1,870.68 um), as the top's abstract has it.
 The block's static IR limit of 2 percent per rail counts from the taps, so
 the chip grid's own drop up to them is not part of it. Within the block the
 drop is shared as 0.64% for the slice and 0.96% for the top's own grid
-(Specification, section Power grid and IR drop). Run T20 (release 1.1) read
+(Specification, section Power grid and IR drop). Run T23 (release 1.2) read
 0.73% (VDD) and 0.74% (VSS) for the top in sign-off, 0.858% for the top in
-the shift workload and 0.623% (peak) and 0.804% (shift) for the full die in
+the shift workload and 0.604% (peak) and 0.777% (shift) for the full die in
 the own checks.
 
 
@@ -333,7 +333,7 @@ netlist's port list (flow/pin_place.py, with each level's order in
 flow/settings): the bits of each edge are spread evenly over the edge's window
 on the layer's routing tracks, 10 um in from the window's ends, in the order
 given below, and the bits of a bus run from bit 0 upward. The coordinates are
-the pin centres in the level's own coordinates, from the floorplan of runs T17 and T20 (releases 1.0 and 1.1), whose pins are the same;
+the pin centres in the level's own coordinates, from the floorplan of runs T17, T20 and T23 (releases 1.0 to 1.2), whose pins are the same;
 the abstract LEF among the hand-off views holds each pin's shape.
 
 Top (3,741.6 x 1,870.68 um):

@@ -1241,7 +1241,7 @@ and 111 um in the top's band, and the stage adds a module wherever a row
 point would still lie over 140 um from one. No cell may lie over 150 um from
 a module.
 
-.. list-table:: Spare modules, runs T18 to T20
+.. list-table:: Spare modules, runs T18 to T23
    :header-rows: 1
    :widths: 28 36 36
 
@@ -1258,7 +1258,7 @@ a module.
      - 75, 1,425
    * - spare area, share of the standard cells
      - 5,850 um2, 1.27%
-     - 16,874 um2, 1.13% (T19), 1.12% (T20)
+     - 16,874 um2, 1.13% (T19), 1.12% (T20 and T23)
    * - farthest logic cell from a module
      - 121.6 um
      - 111.1 um
@@ -1267,7 +1267,8 @@ The top keeps near 1 percent, since its band rows were already 81.9 percent
 full at release 1.0. With the outlines unchanged the spares raise the slice's
 utilization from 62.37 to 63.12 percent and the top's row fill from 81.89 to
 82.14 percent (T18 and T19). In T20 the top's row fill is 82.78 percent, with
-more hold buffers and repair than in T19 on the same spare grid.
+more hold buffers and repair than in T19 on the same spare grid, and in T23
+83.19 percent, with the scan-enable tree and the mended logic of release 1.2.
 
 Connections
 -----------
@@ -1285,7 +1286,7 @@ the other registers, so they are shifted and tested with the rest and a spare
 flop taken into use is already on a chain. The spare flops lengthen the
 slice's chains from 1,293, 1,293 and 1,292 to 1,302, 1,302 and 1,300 flops,
 and the top's from 2,607, 2,607, 2,607 and 2,606 to 2,626, 2,626, 2,626 and
-2,624 (T18 to T20). The stagger table is unchanged. The spare flops sit behind their root
+2,624 (T18 to T23). The stagger table is unchanged. The spare flops sit behind their root
 gates, so they are clocked only when their group is. The slice's gate closes
 when the slice is idle, and the slice's idle power stays at 0.0 percent of
 its workload's. The top gate stays open in func mode. In T19 the top's 75
@@ -1293,7 +1294,7 @@ spare flops hung on it, ran while the block idled, and took 0.50 mW of the
 8.69 mW that the top drew at idle, 9.1 percent of its workload's against 7.9
 in release 1.0 (T17). On the unit gates they stop with their units, and the
 top's idle power is 7.5 percent of its workload's in T20 (7.115 of 95.281
-mW). The diodes' pins are unconnected.
+mW) and 7.9 percent in T23 (7.468 of 94.718 mW). The diodes' pins are unconnected.
 
 Combinational spares, the tie cells and the tie nets are dont_touch, so no
 repair sizes, moves or uses them, the routed ECO stage included. The spare
@@ -1422,7 +1423,10 @@ With the spare cells of release 1.1 (T20) the same checks read 0.069% VDD and
 0.054% VSS for the slice in shift, 0.850% VDD and 0.858% VSS for the top in
 shift, 0.623% on both rails for the full die at peak and 0.804% VDD and
 0.787% VSS in shift. Sign-off read 0.065% for the slice and 0.73% VDD and
-0.74% VSS for the top.
+0.74% VSS for the top. In release 1.2 (T23) the top reads 0.850% VDD and
+0.858% VSS in shift, and the full die 0.604% VDD and 0.592% VSS at peak and
+0.777% VDD and 0.730% VSS in shift, with the slice's and the sign-off figures
+unchanged.
 
 
 Timing budgets

@@ -237,25 +237,59 @@ the top. The records give cause, fix and the report lines.
      - not recorded
      - 0
      - 101,005 cells, 82.78%; slice 63.12%
+   * - T21
+     - 9c8c1a9
+     - both levels to GDS with the four functional mends; the sign-off command's parasitics and slack checks at the top: setup missed in func and shift
+     - -0.138 func, -0.143 shift (sign-off), -0.368 (flow)
+     - not recorded
+     - +0.074
+     - 0
+     - not recorded
+     - not recorded; slice unchanged
+   * - T22
+     - 966aa70
+     - both levels to GDS with the row walker's widening and the top's scan-enable tree; parasitics and slack checks at the top passed, and the spare-cell, scan shift, equivalence, four-state netlist and timing checks
+     - +0.209 func, +0.751 shift (sign-off), +0.131 (flow)
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 103,107 cells, 83.19%; slice 63.12%
+   * - T23
+     - 8b6082e (release 1.2)
+     - make signoff from a clean checkout of the release commit: slice and top SIGNOFF PASS (29 and 30 checks), every own check passed but the hand-off SDC check, which failed at one top endpoint by 1.080 ps against 1 ps; hand-off views built by the rest of the recipe; then the release bars: slice and top SIGNOFF PASS (30 and 31 checks, the record check among them)
+     - +0.209 func, +0.751 shift (sign-off), +0.131 (flow)
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 103,107 cells, 83.19%; slice 63.12%
 
 The RTL is frozen from commit b1abe70 on. Runs S9 and T5 onwards are on
 the frozen RTL, except T5, which is on the RTL of 905e605, T12 and T13,
 which are on the RTL of d38f161, T14 to T17, which are on the RTL of
-b792ce6, and T18 to T20, which are on the RTL of 185d7ef, whose only change
-is the ID register's tie cells.
+b792ce6, T18 to T20, which are on the RTL of 185d7ef, whose only change
+is the ID register's tie cells, T21, on the RTL of 9c8c1a9 with the four
+functional mends, and T22 and T23, on the RTL of 80774b8, which adds the row
+walker's widening.
 
 Records: slice_first_layout.rst (S1 to S7), slice_refit.rst (S8, and S9 in
 the runs table), top_first_synthesis.rst (T1, T2 and the geometry rework),
 top_placement.rst (T3, T4), top_routed.rst (T5, T6, T8, T9, T10, T11),
-top_closure.rst (T12 to T17), release_1_1.rst (T18 to T20) and parasitic_correlation.rst (the flow's slack
+top_closure.rst (T12 to T17), release_1_1.rst (T18 to T20), release_1_2.rst (T21 to T23) and parasitic_correlation.rst (the flow's slack
 against sign-off's on the layouts of T10 and T12). runs/signoff.csv
-holds the figures of the recorded sign-off runs, both levels' from T20, and
+holds the figures of the recorded sign-off runs, both levels' from T23, and
 runs/signoff_T15.txt, runs/signoff_T16.txt, runs/signoff_T17.txt,
-runs/signoff_T19.txt and runs/signoff_T20.txt their summary lines.
-runs/handoff_T17.txt, runs/handoff_T19.txt and runs/handoff_T20.txt list the
-hand-off views that T17, T19 and T20 built.
+runs/signoff_T19.txt, runs/signoff_T20.txt and runs/signoff_T23.txt their
+summary lines.
+runs/handoff_T17.txt, runs/handoff_T19.txt, runs/handoff_T20.txt and
+runs/handoff_T23.txt list the hand-off views that T17, T19, T20 and T23 built.
 
 Release 1.0 is commit e06cff0, signed off by run T17 and its release bars.
 Release 1.1 is commit f47f9ff, signed off by run T20 and its release bars
 (runs/release_1_1.rst). Run T19, at a57ea7e, was its first release run and
 was signed off at the slice and not at the top.
+
+Release 1.2 is commit 8b6082e, run T23 (runs/release_1_2.rst), signed off by
+the sign-off command at both levels, with the hand-off SDC check open at one
+endpoint.

@@ -21,17 +21,17 @@ scarab_rast,bench_first_touch_span_cycles,2324
 scarab_rast,bench_span_cycles,100
 scarab_rast,bench_workload_from_ns,170069
 scarab_rast,bench_workload_to_ns,544729
-scarab_rast,cell_area_um2,1.50221e+06
+scarab_rast,cell_area_um2,1.50952e+06
 scarab_rast,core_area_um2,2.24878e+06
 scarab_rast,die_area_um2,6.99934e+06
-scarab_rast,excepted_endpoints,42539
+scarab_rast,excepted_endpoints,42431
 scarab_rast,exceptions,34
-scarab_rast,hold_slack_ns,0.084402
+scarab_rast,hold_slack_ns,0.073085
 scarab_rast,max_delays_ns,101.902
 scarab_rast,multicycles,7
 scarab_rast,period_ns,6.451
-scarab_rast,power_mw,217.52
-scarab_rast,setup_slack_ns,0.126012
-scarab_rast,synth_cells,84578
-scarab_rast,timed_endpoints,108648
-scarab_rast,wire_length_um,5.66875e+06
+scarab_rast,power_mw,216.992
+scarab_rast,setup_slack_ns,0.208752
+scarab_rast,synth_cells,84784
+scarab_rast,timed_endpoints,108549
+scarab_rast,wire_length_um,5.70216e+06
