@@ -199,7 +199,7 @@ and the last whole set of them is run T16's (``make signoff`` at commit
      - serious
      - Each rim is an edge that carries a real signed distance at every
        pixel, and the stepper only bounds the spans. The rim distance is the
-       quadratic form (r^2 - |p - c|^2) / 2r, which departs from the true
+       quadratic form (r^2 - \|p - c\|^2) / 2r, which departs from the true
        distance d by d^2 / 2r. In the model test's sweep that is at most 25 of
        255 in coverage at radius 2 and about 2 at radius 100.
      - ``+test=shapes`` (arcs, rings and discs, and a ring of radius 100
@@ -493,13 +493,13 @@ mended RTL, T21, found. Each row names the check or run that covers it.
      - Fix or reason for none
      - Covered by
    * - F1
-     - The |u| bound max + 7/16 min truncated its second term, so for edges
-       of a few sixteenths of a pixel it fell below |u| and the crossing at
+     - The \|u\| bound max + 7/16 min truncated its second term, so for edges
+       of a few sixteenths of a pixel it fell below \|u\| and the crossing at
        d = -1/2 moved inward. The triangle (414.125, 401.1875), (414.4375,
        400.9375), (414.5, 401.0) lost pixel (414, 400), exact coverage 37.
      - serious
      - The term is rounded up. Each row crossing is also widened by 1/512
-       pixel, which covers the up to 0.0013 pixel that the reciprocal of |uy|
+       pixel, which covers the up to 0.0013 pixel that the reciprocal of \|uy\|
        and the truncated step can put a crossing inside the exact one.
      - ``+test=shapes`` (that triangle and primitives with edges of 1/16 to
        1 pixel)

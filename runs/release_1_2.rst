@@ -14,16 +14,16 @@ timing with margin, and T23 is the release.
 The faults
 ==========
 
-The |u| bound of edge_setup, max + 7/16 min in sixteenths of a pixel, took
+The \|u\| bound of edge_setup, max + 7/16 min in sixteenths of a pixel, took
 the second term as ``(7 min) >> 4``. For a direction of a few sixteenths the
-truncation put the bound below |u|, and the row crossing at d = -1/2 moved
+truncation put the bound below \|u\|, and the row crossing at d = -1/2 moved
 inward, by 0.15 pixel for u = (1, 1)/16. The triangle (414.125, 401.1875),
 (414.4375, 400.9375), (414.5, 401.0) lost pixel (414, 400), whose exact
 coverage is 37. The term now rounds up. A review of every other rounding in the
 span bounds, seeds and crossings, by a bit-level model of the RTL's crossing
 arithmetic checked against a simulation of edge_setup (1,002 edges, exact
 match), found three more that err inward: the right-hand first-row crossing,
-the per-row step and the reciprocal of |uy|. Together they put a crossing at
+the per-row step and the reciprocal of \|uy\|. Together they put a crossing at
 most 0.0013 pixel inside d = -1/2, under the 1/512 pixel by which a pixel of
 exact coverage above 0 lies inside it, and no sampled primitive lost a pixel to
 them. The row walker now widens each crossing by 1/512 pixel, so that every
@@ -205,8 +205,10 @@ built and passed the port check (runs/handoff_T23.txt).
 The top's mutants were drawn anew on the mended RTL. 26 of 30 are caught, as
 in release 1.1, with survivors 0, 6, 9 and 16 as before, and 19 of 20 in
 control logic. The new survivor, mutant 100, holds ``ring[3]`` at 1 as the
-condition on which the top's scan-enable copy takes copy 3, and looks
-equivalent from reset on (README, Open).
+condition on which the top's scan-enable copy takes copy 3. It is the
+mutant of review row C5, which an induction proof outside the repository
+showed to be equivalent; the sign-off command's own proof did not settle it
+in this run.
 
 .. list-table::
    :header-rows: 1
